@@ -5,8 +5,11 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/quanah_irc.toml
+ECO_CONFIG = signoff/quanah_irc_eco1.toml
 
 include tools/tools.mk
+-include tools/eco1.mk
+-include tools/eco1_sim.mk
 
 .PHONY: help cases model-test elab-neighbors early floorplan-check route-check congestion-map utilization-final exception-report own-checks views signoff ci
 
@@ -101,13 +104,20 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout-final
-	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/signoff.failed
+	@mkdir -p $(OWN_DIR) $(ECO_DIR); rm -f $(OWN_DIR)/signoff.failed
+	@echo "signoff: release 1.0, $(CONFIG)"
 	@$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(OWN_DIR)/signoff.log; \
-	tail -n 1 $(OWN_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || echo sign-off >> $(OWN_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(OWN_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory views || echo views >> $(OWN_DIR)/signoff.failed
-	@if [ -s $(OWN_DIR)/signoff.failed ]; then echo "signoff: FAIL in $$(paste -s -d ' ' $(OWN_DIR)/signoff.failed)"; exit 1; fi; \
-	echo "signoff: PASS"
+	tail -n 1 $(OWN_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || echo "release 1.0 sign-off" >> $(OWN_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory own-checks || echo "release 1.0 own checks" >> $(OWN_DIR)/signoff.failed
+	@echo "signoff: release 1.1, $(ECO_CONFIG)"
+	@$(MAKE) --no-print-directory eco1-final || echo "release 1.1 layout" >> $(OWN_DIR)/signoff.failed
+	@$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_DIR)/signoff.log; \
+	tail -n 1 $(ECO_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || echo "release 1.1 sign-off" >> $(OWN_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory eco1-own-checks || echo "release 1.1 own checks" >> $(OWN_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory eco1-tests || echo "release 1.1 tests" >> $(OWN_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory eco1-views || echo "release 1.1 views" >> $(OWN_DIR)/signoff.failed
+	@if [ -s $(OWN_DIR)/signoff.failed ]; then echo "signoff: FAIL in $$(paste -s -d ',' $(OWN_DIR)/signoff.failed)"; exit 1; fi; \
+	echo "signoff: PASS, release 1.0 and release 1.1"
 
 # CI: the sign-off command's source checks, the model, and the full flow to GDS with its own checks
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
@@ -127,4 +137,67 @@ ci:
 	$(MAKE) route-check
 	@echo "ci: equivalence of the routed netlist with the RTL"
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_RESULTS)/6_final.v
+	@echo "ci: release 1.1, sign-off checks $(CI_SIGNOFF_CHECKS) on the patched copy"
+	$(MAKE) eco1-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j 8 --out build/signoff/ci_eco1
+	@echo "ci: release 1.1, the ECO on the routed database"
+	$(MAKE) eco1-final
+	$(MAKE) eco1-route-check
+	@echo "ci: release 1.1, equivalence of the ECO's netlist with the patched RTL"
+	$(MAKE) eco1-equiv
 	@echo "ci: passed"
+
+# Release 1.1: a functional ECO on release 1.0's routed database
+# Release 1.0's RTL and testbench stay as they are. Each change is a patch in eco/, applied in name
+# order to a copy of rtl/ and tb/ under build/eco1/src, which is made again only when the content
+# of the sources or the patches changes.
+ECO_DIR     = build/eco1
+ECO_SRC     = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL     = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SYNTH_SOURCES))
+ECO_STAMP   = $(ECO_DIR)/src.sum
+ECO_APPLIED = $(ECO_SRC)/applied.txt
+
+.PHONY: eco1-sources eco1-force
+eco1-sources: $(ECO_APPLIED)
+eco1-force:
+
+$(ECO_STAMP): eco1-force
+	@mkdir -p $(@D); sha256sum rtl/*.sv tb/* $(ECO_PATCHES) > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: sources or patches changed"; fi
+
+$(ECO_APPLIED): $(ECO_STAMP)
+	@rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC); cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco1: applying $$patch"; \
+	  patch -p1 -d $(ECO_SRC) --forward --batch --no-backup-if-mismatch -r - < $$patch \
+	    > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; echo "eco1: FAIL, $$patch does not apply"; exit 1; }; \
+	  echo "$$patch" >> $@.new; \
+	done; mv $@.new $@
+
+# Checks of the ECO's layout, as for release 1.0. The route check reads the ECO's own router
+# figures, and release 1.0's stage metrics and last global route for what the ECO did not redo.
+ECO_OWN_DIR = $(ECO_DIR)/own
+ECO_BASE_LOGS = $(LAYOUT_WORK)/logs/sky130hd/quanah_irc/base
+ECO_BASE_REPORTS = $(LAYOUT_WORK)/reports/sky130hd/quanah_irc/base
+ECO_OWN_CHECKS = scan-flush reset-x-netlist clock-report rx-lanes-final utilization-final eco1-route-check
+.PHONY: eco1-route-check eco1-own-checks eco1-tests eco1-views
+eco1-route-check:
+	$(PYTHON) scripts/check_route.py --logs $(ECO_LOGS) --logs $(ECO_BASE_LOGS) --route-log $(ECO_LOGS)/5_5_eco1.log \
+	  --congestion $(ECO_BASE_REPORTS)/congestion_final.rpt --eco-log $(ECO_LOGS)/5_5_eco1.log --eco-prefix eco1
+
+eco1-own-checks: eco1-sources
+	@$(MAKE) --no-print-directory own-checks LAYOUT_VARIANT=$(ECO_VARIANT) OWN_DIR=$(ECO_OWN_DIR) \
+	  SCAN_TOP=$(ECO_SRC)/tb/scan_flush_tb.sv RESET_X_TOP=$(ECO_SRC)/tb/reset_x_tb.sv OWN_CHECKS="$(ECO_OWN_CHECKS)"
+
+# The patched testbench's own runs: the staging register values after a core reset, and the
+# random-start runs with the RTL's assertions on
+ECO_TESTS = eco1-staging eco1-bench-random
+eco1-tests:
+	@passed=0; failed=0; for test in $(ECO_TESTS); do \
+	  if $(MAKE) --no-print-directory $$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "eco1 tests: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Hand-off views of the ECO's layout
+eco1-views: eco1-sources
+	@$(MAKE) --no-print-directory views LAYOUT_VARIANT=$(ECO_VARIANT) OWN_DIR=$(ECO_OWN_DIR) VIEWS_DIR=$(ECO_DIR)/views

@@ -32,21 +32,23 @@ def read_pending(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--logs", required=True, help="folder of the flow's stage metrics")
+    parser.add_argument("--logs", required=True, action="append",
+                        help="folder of the flow's stage metrics; where several are given, the first that holds a file wins")
     parser.add_argument("--route-log", required=True, help="log of the detailed route stage")
     parser.add_argument("--congestion", required=True, help="congestion report of the last global route")
     parser.add_argument("--eco-log", required=True, help="log of the post-route ECO stage")
+    parser.add_argument("--eco-prefix", default="eco", help="the ECO stage's prefix on its report lines")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    logs = pathlib.Path(args.logs)
+    folders = [pathlib.Path(folder) for folder in args.logs]
     pending = read_pending(args.pending)
     failures = 0
     listed = 0
 
     # Judge each metric
     for key, (file_name, metric, label, sense, bound) in ITEMS.items():
-        path = logs / file_name
+        path = next((folder / file_name for folder in folders if (folder / file_name).is_file()), folders[0] / file_name)
         if not path.is_file():
             print(f"check_route: FAIL {key}: {path} is missing")
             failures += 1
@@ -118,13 +120,14 @@ def main():
         failures += 1
     else:
         lines = eco_log.read_text(errors="replace").splitlines()
+        prefix = f"{args.eco_prefix}: "
         figures = {}
         for line in lines:
             fields = line.split()
-            if line.startswith("eco: ") and len(fields) >= 4:
+            if line.startswith(prefix) and len(fields) >= 4:
                 figures[" ".join(fields[1:-2])] = fields[-1]
         after = (figures.get("router violations"), figures.get("unrouted nets"), figures.get("antenna violations"))
-        if "eco: wrote 5_4_eco.odb" not in lines:
+        if f"{prefix}wrote {eco_log.stem}.odb" not in lines:
             print(f"check_route: FAIL flow_eco: {eco_log} shows no clean result written")
             failures += 1
         elif after != ("0", "none", "0"):
