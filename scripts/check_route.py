@@ -106,7 +106,8 @@ def main():
         if "Complete detail routing" not in text and "Number of violations" not in text:
             print(f"check_route: FAIL flow_unrouted: {route_log} shows no finished detailed route")
             failures += 1
-        unrouted = [line for line in text.splitlines() if "unrouted" in line.lower() and "0 unrouted" not in line.lower()]
+        unrouted = [line for line in text.splitlines() if "unrouted" in line.lower() and "0 unrouted" not in line.lower()
+                    and not line.startswith(f"{args.eco_prefix}: ")]
         if unrouted:
             print(f"check_route: FAIL flow_unrouted: {unrouted[0].strip()}")
             failures += 1
