@@ -26,6 +26,9 @@ eco1-synth: eco1-sources
 eco1-layout: $(ECO_RESULTS)/5_5_eco1.odb
 eco1-final: $(ECO_RESULTS)/6_final.gds
 
+# The own checks of the ECO's layout run with LAYOUT_VARIANT set to the ECO's, where the layout's
+# rules already name these files.
+ifneq ($(LAYOUT_VARIANT),$(ECO_VARIANT))
 $(ECO_STAMPS)/eco1.sum: $(ECO_BASE)/6_final.gds eco1-synth
 $(ECO_STAMPS)/final.sum: $(ECO_RESULTS)/5_5_eco1.odb
 
@@ -51,6 +54,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final.sum
 	cp $(ECO_RESULTS)/5_5_eco1.odb $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/5_5_eco1.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) KLAYOUT_TECH_FILE=$(LAYOUT_LYT) do-finish do-gds
+endif
 
 # Equivalence of the ECO's netlist with the patched RTL. The netlist grew from release 1.0's
 # synthesis, so the checker takes that run's stages as hints.
