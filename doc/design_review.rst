@@ -162,11 +162,11 @@ not exist yet.
        chain enters or leaves another tree.
      - floorplan check on R5 (all eight chains begin and end on ``core_clk``
        registers, a lockup latch at every change of tree), R6: scan port skew in shift
-       mode 1.17 ns at ss against 1.5, planned: scan shift simulation through every
-       chain. Shift-mode hold failed in R6 (row 23). R13 passes the scan port skew at ss
-       (1.287 ns, none of 195 port registers over) with ``scan_clk`` entering beside
-       ``core_clk`` in layout base, where R12 had failed it on layout c16 (1.836 ns, 81
-       of 196 over).
+       mode 1.17 ns at ss against 1.5, scan flush through every chain of the routed
+       netlist (``make scan-flush``, R14). Shift-mode hold failed in R6 (row 23). R13
+       passes the scan port skew at ss (1.287 ns, none of 195 port registers over) with
+       ``scan_clk`` entering beside ``core_clk`` in layout base, where R12 had failed it
+       on layout c16 (1.836 ns, 81 of 196 over).
    * - 12
      - After enable or a core reset, centre 0 has no earlier neighbors. Read as zeros
        they put log2 at its floor and flagged the whole sweep, and left out they made
@@ -222,8 +222,8 @@ not exist yet.
        an APB reset alone, all three together at their minimum lengths, counters
        checked after each), ``fifo_tb``, ``regs_tb`` and ``rx_tb`` (each crossing bit
        delayed at random within its bound, resets at random times), four-state reset
-       check on the RTL, R6 crossing check (reset crossings), planned: four-state
-       reset check on the netlist
+       check on the RTL, R6 crossing check (reset crossings), four-state reset check
+       on the routed netlist (``make reset-x-netlist``, R14)
    * - 16
      - After an APB reset alone the core kept running with ``RANGE_CELLS`` 768 while the
        registers read 1,024, and a later core reset changed its behaviour without a
@@ -289,7 +289,8 @@ not exist yet.
      - high
      - Both thresholds reset to 8.
      - case generator (stops on a residue above 3 dB in any case), pulses run,
-       workload run (-7.54 dB), fast64 run
+       workload run (-7.54 dB), fast64 run, ``core_regs_reset_tb`` (the staging
+       register, which kept 24 and 16 until release 1.1)
    * - 22
      - No case set a coherence threshold of 64 or more, so ``COH_THR`` bit 6 stuck at
        0 in the history's per-sweep latch survived every run. The mutant run of R6

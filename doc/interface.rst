@@ -301,7 +301,8 @@ Addresses are byte addresses. Unused bits read as 0, and writes to them are igno
      - ``STATUS``
      - RO
      -
-     - bit 0 configuration transfer busy, bit 1 core in reset as seen from APB
+     - bit 0 configuration transfer busy, bit 1 core in reset as seen from APB (also for a
+       few cycles after an APB reset, see `Resets at the ports`_)
    * - 0x1C
      - (unused)
      - RO
@@ -619,6 +620,13 @@ leaves reset two edges of its clock after its reset pin rises.
        completes at once, even during the reset, and a register read returns the reset
        values. The counters keep their counts, and a copy of the reset values goes to
        the core (``STATUS`` bit 0 reads 1 meanwhile).
+
+       ``STATUS`` bit 1 reads 1 during the reset and for a few cycles after it, even
+       with the core out of reset, because the APB side's view of the core restarts
+       with its own reset. Count the first rising edge of ``apb_clk`` after the pin
+       rises as edge 1. A read that completes at edges 1 to 7 returns bit 1 as 1, and
+       a read that completes at edge 8 or later returns 0 while the core stays out of
+       reset.
 
 A copy that an APB reset interrupts does not reach the sweeps in a mixed state. The core
 keeps either the values from before the reset or the reset values.

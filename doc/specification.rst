@@ -509,7 +509,10 @@ times the mean cell energy ``E_ref / 16`` of the reference lane.
 ``COH_THR`` and ``RES_THR`` reset to 8 each. With these values the reference model
 meets the residue limit of 3 dB on every generated case, and the workload run gives
 -7.54 dB. The earlier values, 24 and 16, left 8.4 dB on the fast64 case in the
-reference model.
+reference model. In release 1.0 the core's staging register still reset to 24 and 16.
+No port showed this, because the staged ``ENABLE`` is 0 until the full copy that
+follows every core reset replaces all six values. Release 1.1 resets the staging
+register to 8 and 8 as well.
 
 Flag, mask and output
 ---------------------
@@ -809,8 +812,8 @@ Each reset alone
        before the reset may go uncounted. APB sees nothing.
    * - ``core_rst_n``
      - FIFO read pointer, history state (all slots released), sequencer, pipeline,
-       phasors (restart at (512, 0)), skid buffer, staging register (reset values,
-       ``ENABLE`` 0), all six counters, core side of each handshake
+       phasors (restart at (512, 0)), skid buffer, staging register (the reset values
+       of the register map, ``ENABLE`` 0), all six counters, core side of each handshake
      - APB registers, and the receive domain except the FIFO write side
      - The receive side clears the FIFO write side and drops samples until the next
        marker. The APB side shows the core in reset (``STATUS`` bit 1), holds counter
@@ -818,7 +821,9 @@ Each reset alone
        the core is out of reset.
    * - ``apb_rst_n``
      - APB registers (reset values), APB side of each handshake, counter read
-       register
+       register, and the APB side's view of the core, which returns after the two
+       edges of the reset synchronizer, the two stages of the indicator and its three
+       settle cycles (``STATUS`` bit 1)
      - the counters, the core's staging register and the values latched with each
        sweep, the receive unit
      - The core clears its side of the handshakes and discards a copy that the reset
