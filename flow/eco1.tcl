@@ -482,26 +482,36 @@ set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco1_antennas.
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# Count what changed against release 1.0
-set added 0
-set removed 0
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name]} {
-    incr added
-  } else {
-    lassign [dict get $cells $name] master origin
-    if {$master ne [[$inst getMaster] getName]} {
-      incr resized
-    }
-    if {$origin ne [$inst getLocation]} {
-      incr moved
-    }
+# Count what changed against release 1.0, logic cells and fill cells apart
+set counts {}
+foreach kind {logic fill} {
+  foreach change {added removed changed moved} {
+    dict set counts "$kind $change" 0
   }
 }
-set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+proc cell_kind {name} {
+  return [expr {[string match FILLER_* $name] ? "fill" : "logic"}]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set kind [cell_kind $name]
+  if {![dict exists $cells $name]} {
+    dict incr counts "$kind added"
+    continue
+  }
+  lassign [dict get $cells $name] master origin
+  if {$master ne [[$inst getMaster] getName]} {
+    dict incr counts "$kind changed"
+  }
+  if {$origin ne [$inst getLocation]} {
+    dict incr counts "$kind moved"
+  }
+}
+dict for {name place} $cells {
+  if {[$block findInst $name] eq "NULL"} {
+    dict incr counts "[cell_kind $name] removed"
+  }
+}
 
 # Name the rows whose fill changed
 set now {}
@@ -562,7 +572,11 @@ dict for {figure first} $before {
 puts "eco1: chain ends [join $chain_ends {, }]"
 puts "eco1: registers swapped [join [dict keys $changed] {, }]"
 puts "eco1: chain ends moved [join $restitched {, }]"
-puts "eco1: $added cells added, $removed removed, $resized changed master, $moved moved, [dict size $touched] nets routed again"
+foreach kind {logic fill} {
+  puts "eco1: $kind cells [dict get $counts "$kind added"] added, [dict get $counts "$kind removed"] removed,\
+    [dict get $counts "$kind changed"] changed master, [dict get $counts "$kind moved"] moved"
+}
+puts "eco1: [dict size $touched] nets routed again"
 puts "eco1: [expr {[clock seconds] - $start}] s on [thread_count] threads"
 if {!$clean} {
   error "eco1: unrouted nets or violations are left, see 5_5_eco1-failed.odb"
