@@ -18,6 +18,26 @@ that R12 had failed on wire length and excepted endpoints. The state of each tar
 listed in the project README, section Targets and results.
 
 
+Release 1.1
+===========
+
+Release 1.1 is an ECO on release 1.0's final layout, made by ``make eco1-final`` from
+the patches in ``eco/``. It changes the reset type of three registers of the core's
+staging register (``u_core_regs.cfg_coh_thr[4]``, ``cfg_res_thr[3]`` and
+``cfg_res_thr[4]``), so that the staged ``COH_THR`` and ``RES_THR`` reset to 8 as the
+register map gives, and it moves ``u_stream.spare_full`` to the end of scan chain 3.
+Neither is seen at the functional ports. The ``STATUS`` rule after an APB reset is now
+specified (*Quanah-IRC interface*, section Resets at the ports), with no change to the
+hardware.
+
+Nothing changed at the block's boundary but the views. The sign-off command's frozen
+check on release 1.1 finds the ports, pin shapes, pin order, outline and clock tree of
+release 1.0 unchanged, and every other cell in its place. Setup and hold slack at every
+mode and corner equal release 1.0's to the picosecond in sign-off run R15. Build the
+views of release 1.1 (``make eco1-views``, under ``build/eco1/views``) and take the
+chain order for test patterns from its netlist, since chain 3 ends on another register.
+
+
 Clocks
 ======
 
@@ -287,7 +307,9 @@ they hold 17,995 scan registers, 2,213 to 2,278 per chain, and four lockup latch
 sit where a chain passes from one clock tree to another. Every chain begins and ends
 on a register of the ``core_clk`` tree. The last register of each chain is a control
 register with an asynchronous reset, which ``scan_out`` follows through a buffer. The
-six flops of the reset synchronizers are not on the chains.
+six flops of the reset synchronizers are not on the chains. In release 1.0 the last
+register of chain 3 also drives the ``out_valid`` port, and release 1.1 ends that chain
+on a register that drives no port.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +317,7 @@ six flops of the reset synchronizers are not on the chains.
 
    * - Chain
      - Registers
-     - Last register (layout base)
+     - Last register (layout base, release 1.0)
    * - 0
      - 2,278
      - ``u_fifo.rd_bin[2]``
@@ -307,7 +329,7 @@ six flops of the reset synchronizers are not on the chains.
      - ``u_history.u_sequencer.range_cell[7]``
    * - 3
      - 2,253
-     - ``u_stream.out_valid``
+     - ``u_stream.out_valid`` (``u_stream.spare_full`` in release 1.1)
    * - 4
      - 2,249
      - ``u_datapath.valid_pipe[1]``
@@ -367,8 +389,9 @@ Views
 =====
 
 ``make views`` builds the views from the checked-out sources and the layout of the
-chosen run (``LAYOUT_VARIANT=base``, the default, for layout base) and writes them
-under ``build/views``. It then reads every view back once with an open tool and fails on
+chosen run (``LAYOUT_VARIANT=base``, the default, for layout base, release 1.0) and
+writes them under ``build/views``. ``make eco1-views`` does the same for the release 1.1
+layout and writes them under ``build/eco1/views``. It then reads every view back once with an open tool and fails on
 any mismatch. The views are build products and are not committed, so build them from
 the commit you integrate.
 
@@ -421,9 +444,11 @@ the commit you integrate.
        over. The read-back reads each on the
        netlist and fails on any object that does not match.
 
-The read-back timing of the views is not a sign-off figure. On layout base it reports
-a worst setup slack of 0.180 ns and a worst hold slack of 0.474 ns at ss in functional
-mode with the flow's SPEF, where sign-off run R13, with its own extraction at each
-corner, gives +0.051 ns at ss and +0.087 ns at ff. On layout run R9 the read-back gave
-0.397 ns and 0.467 ns. Paths that start or end at an SRAM pin are timed at ss and ff
+The read-back timing of the views is not a sign-off figure. It times functional mode
+at ss with the flow's SPEF. In release run R14 the read-back of layout base (release
+1.0) reports a worst setup slack of 0.031 ns and a worst hold slack of 0.482 ns, and in
+run R15 the read-back of the release 1.1 layout reports the same two figures. Sign-off,
+with its own extraction at each corner, gives +0.051 ns at ss and +0.087 ns at ff in
+run R13 on layout base and in run R15 on release 1.1. On layout run R9 the read-back
+gave 0.397 ns and 0.467 ns. Paths that start or end at an SRAM pin are timed at ss and ff
 with the macro's typical model, so their slacks are estimates.

@@ -1275,11 +1275,15 @@ lockup latches, and the project's scan flush shifts a walking one and a random p
 through every chain of the routed netlist without an error. The four-state reset check passes
 on the same netlist, with ``scan_out`` known after reset.
 
-Chain 3 of layout base ends on ``u_stream.out_valid``, which also drives the
-``out_valid`` port through buffers, against the rule above. Timing-driven global
+Chain 3 of layout base (release 1.0) ends on ``u_stream.out_valid``, which also drives
+the ``out_valid`` port through buffers, against the rule above. Timing-driven global
 placement inserts those buffers before the stitch runs, and the stitch looks for a port
-on the register's own output net only. The register has a live reset, so ``scan_out[3]``
-is still known after reset, but the rule is not met and this is open.
+on the register's own output net only. The ECO of release 1.1 follows each chain's
+output through buffers and inverters, and moves ``u_stream.spare_full``, a control
+register of chain 3 with a live reset that reaches no port, behind ``u_stream.out_valid``
+to the chain's end. The chain keeps its 2,253 registers, and the other seven ends already
+met the rule. The scan flush and the four-state reset check pass on the release 1.1
+netlist.
 
 The port skew in shift mode passes in sign-off run R13 on layout base. R13 measures
 the mean arrival of ``scan_clk`` at 3.834 ns at ss, and the earliest of the 195

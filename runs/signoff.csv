@@ -17,3 +17,21 @@ quanah_irc,setup_slack_ns,0.051223
 quanah_irc,synth_cells,63102
 quanah_irc,timed_endpoints,101315
 quanah_irc,wire_length_um,4.15426e+06
+quanah_irc_eco1,bench_cycles,16249
+quanah_irc_eco1,bench_lag_cycles,56
+quanah_irc_eco1,bench_recovery_cycles,2366
+quanah_irc_eco1,bench_residue_db,-7.54
+quanah_irc_eco1,bench_stream_samples_per_cycle,1
+quanah_irc_eco1,cell_area_um2,929752
+quanah_irc_eco1,core_area_um2,5.61801e+06
+quanah_irc_eco1,die_area_um2,5.79982e+06
+quanah_irc_eco1,excepted_endpoints,38676
+quanah_irc_eco1,exceptions,18
+quanah_irc_eco1,hold_slack_ns,0.086801
+quanah_irc_eco1,max_delays_ns,10
+quanah_irc_eco1,period_ns,10
+quanah_irc_eco1,power_mw,264.218
+quanah_irc_eco1,setup_slack_ns,0.051223
+quanah_irc_eco1,synth_cells,63143
+quanah_irc_eco1,timed_endpoints,101315
+quanah_irc_eco1,wire_length_um,4.15433e+06
