@@ -144,6 +144,16 @@ is named. Overflow is the global router's, in tracks. Area is the standard-cell 
      - 8
      - 0
      - 0.930
+   * - R15
+     - whole sign-off run of release 1.1, the ECO on release 1.0's database
+       (``signoff/quanah_irc_eco1.toml``), with ``--record``
+     - sign-off, SIGNOFF PASS, own checks and views passed
+     - +0.051
+     - 0
+     - +0.087
+     - 8 (release 1.0's global route)
+     - 0
+     - 0.930
 
 Records:
 
@@ -158,5 +168,7 @@ Records:
 * *Global-route overflow after R9* (R11): ``routing_congestion.rst``
 * *Closure after R9* (R13): ``closure_r13.rst``
 * *Release 1.0* (R14): ``release_1_0.rst``
+* *Release 1.1: functional ECO* (R15): ``eco1.rst``
 
-``runs/signoff.csv`` holds the main figures of R13, written by the sign-off command's ``--record``.
+``runs/signoff.csv`` holds the main figures of R13 (``quanah_irc``) and of R15 (``quanah_irc_eco1``),
+written by the sign-off command's ``--record``.

@@ -14,49 +14,51 @@ level, `quanah_irc`, on sky130hd, taken to GDS.
 The picture is layout base, which the committed flow builds, drawn from its DEF by `flow/picture.tcl`
 at 800 pixels.
 
-Sign-off run R13 on that layout, at commit `47277d5`, printed **SIGNOFF PASS** (29 checks passed; frozen,
-rebuilt, levels, faults and record not applicable, the record being written by that run). Every own
-check passed on the same layout. Two items stay open. Global routing ends 8 tracks over the capacity
-that its layer adjustments leave, although detailed routing then finishes with no violation (listed in
-`signoff/pending`, record *Global-route overflow after R9*). Scan chain 3 ends on `u_stream.out_valid`,
-which also drives the `out_valid` port through buffers, against the specification's rule for chain
-ends (*Quanah-IRC specification*, section Test); its `scan_out` is still known after reset. The setup
-margin at ss is thin, +0.051 ns on a product lane's multiply (record *Closure after R9*).
+The current release is 1.1, a functional ECO on release 1.0's layout (see Release 1.1 below). Sign-off
+run R15 printed **SIGNOFF PASS** for it (`quanah_irc_eco1`, 30 checks passed; rebuilt, levels, faults
+and record not applicable, the record being written by that run), and every own check passed on its
+layout. Release 1.0's layout base passed sign-off in run R13 and in release run R14. Two items stay
+open. Global routing of release 1.0, which the ECO did not redo, ends 8 tracks over the capacity that
+its layer adjustments leave, although detailed routing then finishes with no violation (listed in
+`signoff/pending`, record *Global-route overflow after R9*). The setup margin at ss is thin, +0.051 ns
+on a product lane's multiply, in both releases (record *Closure after R9*).
 
 ## Targets and results
 
-Figures come from sign-off run R13 and the own checks on layout base, both at commit `47277d5`, unless
-a row names another run. Release run R14 at `bf10263` rebuilt the same layout from a fresh clone and
-gave the same figures. Runs are recorded in `runs/`.
+The Layout column names the layout that a figure is from: 1.0 is layout base at commit `47277d5`
+(sign-off run R13; release run R14 rebuilt it bit for bit and gave the same figures), 1.1 is the ECO's
+layout (sign-off run R15). Where both are named, both runs gave the same figure. Checks of the placed
+design and of the first global route are not redone by the ECO and come from 1.0. Runs are recorded in
+`runs/`.
 
-| Target | Requirement | Result | Run | Status |
-|---|---|---|---|---|
-| Timing at ss 1.60 V 100 C, OCV 5% | setup slack at least 0 | +0.051 ns (func), +1.440 ns (shift) | R13 | met |
-| Hold at ff, and at every corner and mode | hold slack at least 0 | +0.087 ns (func and shift, ff), worst of all | R13 | met |
-| core_clk 100 MHz | 10 ns | 10 ns, setup met | R13 | met |
-| core_clk insertion delay | at most 4.5 ns | 3.563 ns, latest sink (ss) | clock report on base | met |
-| core_clk skew | at most 0.6 ns | 0.385 ns among registers (ss) | clock report on base | met |
-| rx_clk insertion delay | at most 1.5 ns | 1.426 ns, latest sink (ss) | clock report on base | met |
-| Skew across the 30 capture flops | at most 0.25 ns at ss and ff | 0.009 ns (ss), 0.006 ns (ff) | clock report on base | met |
-| Per-lane data delay against clock insertion | within 0.6 ns at ss and ff | 0.108 ns (ss), 0.039 ns (ff) worst | lane report on base (`runs/rx_lanes.rst`) | met |
-| rx, stream, APB and scan port budgets | as the specification's | sign-off's sdc, constrained and clocks checks pass; shift port skew 1.286 ns of 1.5 | R13 | met |
-| Utilization | 58% | 58.3% over the placeable area before the clock tree; 61.1% on the final layout | floorplan check and utilization on base | met |
-| Outline | at most 2:1, within 7 mm2; the outline of RTL freeze | 2973.90 x 1950.24 um, 5.80 mm2, 1.52:1 | R13 (goal `die_area_um2`) | met |
-| Pin edges | rx west, stream east, APB and scan north | as required | floorplan check on base | met |
-| Layers | signals met1 to met4, power met4 and met5 | as required | R13 routing check, floorplan check | met |
-| Static IR drop | at most 3% per rail | 0.06% (1.1 mV, 8 mW per macro, estimate) | R13 | met |
-| Throughput | 1.0 sample per core cycle | 1.0000 | workload run, R13 | met |
-| Lag, sweep n+2 in to sweep n out | at most 64 core cycles | 56 | workload run, R13 | met |
-| Residue of injected pulses | at most 3 dB over local clutter | -7.54 dB | workload run, R13 | met |
-| Size | about 90,000 cells with twelve macros | 81,378 placed cells, 12 macros | R13 | met |
-| DRC and LVS | clean | 0 DRC markers, LVS clean | R13 | met |
-| Clock-pin slew at typical | at most 150 ps | 119 ps | R13 | met |
-| Power at tt, workload | not set | 264.2 mW (estimate: the SRAM has a typical view only) | R13 | - |
-| Scan | eight chains that flush | all eight flush (2,213 to 2,278 registers) | own scan flush on base | met |
-| Reset state on the routed netlist | no control output unknown | none unknown, scan_out included | own check on base | met |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.4% and 99.0%; 100% and 100% | R13 | met |
-| Global-route overflow | none before detailed routing | 8 tracks on 8 gcell edges, from 3,943 in R9 | route check on base | open, listed |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | R13 | met |
+| Target | Requirement | Result | Layout | Run | Status |
+|---|---|---|---|---|---|
+| Timing at ss 1.60 V 100 C, OCV 5% | setup slack at least 0 | +0.051 ns (func), +1.440 ns (shift) | 1.0 and 1.1 | R13, R15 | met |
+| Hold at ff, and at every corner and mode | hold slack at least 0 | +0.087 ns (func and shift, ff), worst of all | 1.0 and 1.1 | R13, R15 | met |
+| core_clk 100 MHz | 10 ns | 10 ns, setup met | 1.0 and 1.1 | R13, R15 | met |
+| core_clk insertion delay | at most 4.5 ns | 3.563 ns, latest sink (ss) | 1.0 and 1.1 | clock report on 1.0 and 1.1 | met |
+| core_clk skew | at most 0.6 ns | 0.385 ns among registers (ss) | 1.0 and 1.1 | clock report on 1.0 and 1.1 | met |
+| rx_clk insertion delay | at most 1.5 ns | 1.426 ns, latest sink (ss) | 1.0 and 1.1 | clock report on 1.0 and 1.1 | met |
+| Skew across the 30 capture flops | at most 0.25 ns at ss and ff | 0.009 ns (ss), 0.006 ns (ff) | 1.0 and 1.1 | clock report on 1.0 and 1.1 | met |
+| Per-lane data delay against clock insertion | within 0.6 ns at ss and ff | 0.108 ns (ss), 0.039 ns (ff) worst | 1.0 and 1.1 | lane report on 1.0 and 1.1 (`runs/rx_lanes.rst`) | met |
+| rx, stream, APB and scan port budgets | as the specification's | sign-off's sdc, constrained and clocks checks pass; shift port skew 1.286 ns of 1.5 | 1.0 and 1.1 | R13, R15 | met |
+| Utilization | 58% | 58.3% over the placeable area before the clock tree; 61.1% on the final layout | 1.0 (placed), 1.0 and 1.1 (final) | floorplan check on 1.0, utilization on 1.0 and 1.1 | met |
+| Outline | at most 2:1, within 7 mm2; the outline of RTL freeze | 2973.90 x 1950.24 um, 5.80 mm2, 1.52:1 | 1.0 and 1.1 | R13, R15 (goal `die_area_um2`) | met |
+| Pin edges | rx west, stream east, APB and scan north | as required | 1.0 and 1.1 | floorplan check on 1.0; pins unchanged in 1.1 (R15 frozen check) | met |
+| Layers | signals met1 to met4, power met4 and met5 | as required | 1.0 and 1.1 | R13, R15 routing check, floorplan check on 1.0 | met |
+| Static IR drop | at most 3% per rail | 0.06% (1.1 mV, 8 mW per macro, estimate) | 1.0 and 1.1 | R13, R15 | met |
+| Throughput | 1.0 sample per core cycle | 1.0000 | 1.0 and 1.1 | workload run, R13, R15 | met |
+| Lag, sweep n+2 in to sweep n out | at most 64 core cycles | 56 | 1.0 and 1.1 | workload run, R13, R15 | met |
+| Residue of injected pulses | at most 3 dB over local clutter | -7.54 dB | 1.0 and 1.1 | workload run, R13, R15 | met |
+| Size | about 90,000 cells with twelve macros | 81,378 placed cells, 12 macros | 1.0 and 1.1 | R13, R15 | met |
+| DRC and LVS | clean | 0 DRC markers, LVS clean | 1.0 and 1.1 | R13, R15 | met |
+| Clock-pin slew at typical | at most 150 ps | 119 ps | 1.0 and 1.1 | R13, R15 | met |
+| Power at tt, workload | not set | 264.2 mW (estimate: the SRAM has a typical view only) | 1.0 and 1.1 | R13, R15 | - |
+| Scan | eight chains that flush | all eight flush (2,213 to 2,278 registers) | 1.0 and 1.1 | own scan flush on 1.0 and 1.1 | met |
+| Reset state on the routed netlist | no control output unknown | none unknown, scan_out included | 1.0 and 1.1 | own check on 1.0 and 1.1 | met |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.4% and 99.0% (1.0), 99.45% and 99.06% (1.1); 100% and 100% | 1.0 and 1.1 | R13, R15 | met |
+| Global-route overflow | none before detailed routing | 8 tracks on 8 gcell edges, from 3,943 in R9 | 1.0 (the ECO keeps its global route) | route check on 1.0 and 1.1 | open, listed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | 1.0 and 1.1 | R13, R15 | met |
 
 ## Release 1.0
 
@@ -73,6 +75,36 @@ and a setup margin of +0.051 ns at ss.
 To rebuild the hand-off views, run `make synth layout-final views` from a checkout. They land in
 `build/views`: GDS, LEF, Liberty at ss, tt and ff, the netlist, SPEF and the constraints of both
 modes, each read back once. `doc/integration.rst` says what each view assumes.
+
+## Release 1.1
+
+Release 1.1 is a functional ECO on release 1.0's routed database, made the way a signed-off block is
+changed. Release 1.0's RTL, testbench, constraints and layout scripts stay as they are, and `make
+layout-final` still rebuilds release 1.0 bit for bit. Each RTL or test change is a patch in `eco/`,
+which make applies to a copy under `build/eco1/src`, and `flow/eco1.tcl` makes the netlist change on
+release 1.0's final database (`make eco1-final`). It fixes four defects that release 1.0's records
+listed:
+
+- the core's staging register reset `COH_THR` and `RES_THR` to 24 and 16, where the register map
+  gives 8 and 8 (three registers swapped to the other reset type, under their own names);
+- scan chain 3 ended on `u_stream.out_valid`, which also drives the `out_valid` port (the chain now
+  ends on `u_stream.spare_full`, which drives no port);
+- the history bank's assertion fired before the core reset had acted in random-start runs, and so did
+  the datapath's input checks (masked until the reset acts; 70 of 70 random starts pass with assertions
+  on);
+- `STATUS` bit 1 after an APB reset alone was unspecified (it reads 1 up to `apb_clk` edge 7 after the
+  release and 0 from edge 8, and the testbench checks exactly that).
+
+The ECO changed the master of 3 cells, moved 1, added and removed none, and routed 19 nets again (23
+counting the neighbours that the router moved). Sign-off run R15 of `signoff/quanah_irc_eco1.toml`
+printed SIGNOFF PASS, with the frozen check keeping ports, pins, outline, clock tree and placement of
+release 1.0 but for the named cells, and equivalence of the ECO's netlist with the patched RTL's
+synthesis. Every slack at every mode and corner equals release 1.0's (record *Release 1.1: functional
+ECO*, `runs/eco1.rst`). `make eco1-views` writes the views of release 1.1 under `build/eco1/views`; at the
+block's boundary only the views changed.
+
+`make signoff` now rebuilds release 1.0 and signs it off, then builds the ECO and signs it off, with
+the own checks on both layouts, the ECO's own tests and the views of release 1.1.
 
 ## RTL freeze
 
@@ -93,13 +125,21 @@ review finding or a failing test, written in its commit.
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/views`, each read back once |
 | `make rx-lanes-table RX_RUN=... RX_TABLE=...` | the receive lane table of both corners, as in `runs/rx_lanes.rst` |
 | `make pin-table RX_RUN=... PIN_TABLE=...` | the pin table of the final layout, as in `runs/pins.rst` |
-| `make signoff` | everything from a clean checkout, then the sign-off command and the own checks |
+| `make eco1-sources` | the patched copy of `rtl/` and `tb/` for release 1.1 |
+| `make eco1-final` | release 1.1: the ECO on release 1.0's final database, fill and GDS |
+| `make eco1-own-checks` | the own checks on the release 1.1 layout |
+| `make eco1-tests` | release 1.1's own tests: the staging register testbench and the random starts with assertions |
+| `make eco1-views` | the hand-off views of release 1.1 under `build/eco1/views`, each read back once |
+| `make eco1-equiv` | equivalence of the ECO's netlist with the patched RTL |
+| `make signoff` | everything from a clean checkout: both releases, the sign-off command on each, the own checks and the views of release 1.1 |
 | `make ci` | the test command that CI runs |
 
 The test command is `make ci`. It runs the sign-off command's source checks (lock, design, bench,
 coverage, mutants), the model's tests, synthesis and the full layout flow to GDS, the early sign-off on the placed
 design, the floorplan and scan check, the routed-layout check against `signoff/pending`, and
-equivalence of the routed netlist with the RTL.
+equivalence of the routed netlist with the RTL. For release 1.1 it adds the same source checks on the
+patched copy, the ECO through detailed routing with its route check, and equivalence of the ECO's
+netlist with the patched RTL.
 
 The project needs the installed `signoff` command, which is its sign-off; only SIGNOFF PASS from it
 counts as signed off. The synthesis, layout, simulation and equivalence tools and their versions are
