@@ -159,7 +159,10 @@ Run R15 ran ``signoff run signoff/quanah_irc_eco1.toml -j 8 --record`` on the so
    SIGNOFF PASS quanah_irc_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Equivalence proved the ECO's netlist equal to the patched copy's synthesis (18,013 registers' next
-states, 18,001 resets and sets, 67 outputs, 708 macro inputs, with ``scan_en`` at 0).
+states, 18,001 resets and sets, 67 outputs, 708 macro inputs, with ``scan_en`` at 0). The project's
+own equivalence target, ``make eco1-equiv``, which CI runs, proves the ECO's netlist equal to the
+patched RTL in 14 s. Given release 1.0's final netlist in its place, the same target fails: the checker
+found no relation between the registers within its budget and stopped with no answer (exit 2).
 
 The frozen table keeps the ports, pin shapes, pin order, outline, clock tree, placement, base layers,
 logic and netlist of release 1.0, except the named cells and nets. Each kept item passed with 0
