@@ -154,6 +154,16 @@ is named. Overflow is the global router's, in tracks. Area is the standard-cell 
      - 8 (release 1.0's global route)
      - 0
      - 0.930
+   * - R16
+     - release run: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 928f3f1,
+       release 1.0 and release 1.1
+     - sign-off, SIGNOFF PASS with ``--release`` for both, own checks, tests and views passed
+     - +0.051
+     - 0
+     - +0.087
+     - 8
+     - 0
+     - 0.930
 
 Records:
 
@@ -169,6 +179,7 @@ Records:
 * *Closure after R9* (R13): ``closure_r13.rst``
 * *Release 1.0* (R14): ``release_1_0.rst``
 * *Release 1.1: functional ECO* (R15): ``eco1.rst``
+* *Release 1.1* (R16): ``release_1_1.rst``
 
 ``runs/signoff.csv`` holds the main figures of R13 (``quanah_irc``) and of R15 (``quanah_irc_eco1``),
 written by the sign-off command's ``--record``.

@@ -11,11 +11,13 @@ level, `quanah_irc`, on sky130hd, taken to GDS.
 
 ![Layout](runs/layout.png)
 
-The picture is layout base, which the committed flow builds, drawn from its DEF by `flow/picture.tcl`
-at 800 pixels.
+The picture is layout base (release 1.0), which the committed flow builds, drawn from its DEF by
+`flow/picture.tcl` at 800 pixels. Release 1.1 differs from it in four registers and their wires, which
+do not show at this size.
 
-The current release is 1.1, a functional ECO on release 1.0's layout (see Release 1.1 below). Sign-off
-run R15 printed **SIGNOFF PASS** for it (`quanah_irc_eco1`, 30 checks passed; rebuilt, levels, faults
+The current release is 1.1, a functional ECO on release 1.0's layout (see Release 1.1 below), signed
+off from a clean checkout in release run R16 together with release 1.0. Sign-off run R15 printed
+**SIGNOFF PASS** for it (`quanah_irc_eco1`, 30 checks passed; rebuilt, levels, faults
 and record not applicable, the record being written by that run), and every own check passed on its
 layout. Release 1.0's layout base passed sign-off in run R13 and in release run R14. Two items stay
 open. Global routing of release 1.0, which the ECO did not redo, ends 8 tracks over the capacity that
@@ -27,7 +29,8 @@ on a product lane's multiply, in both releases (record *Closure after R9*).
 
 The Layout column names the layout that a figure is from: 1.0 is layout base at commit `47277d5`
 (sign-off run R13; release run R14 rebuilt it bit for bit and gave the same figures), 1.1 is the ECO's
-layout (sign-off run R15). Where both are named, both runs gave the same figure. Checks of the placed
+layout (sign-off run R15; release run R16 rebuilt both and gave the same figures). Where both are
+named, both runs gave the same figure. Checks of the placed
 design and of the first global route are not redone by the ECO and come from 1.0. Runs are recorded in
 `runs/`.
 
@@ -103,8 +106,13 @@ synthesis. Every slack at every mode and corner equals release 1.0's (record *Re
 ECO*, `runs/eco1.rst`). `make eco1-views` writes the views of release 1.1 under `build/eco1/views`; at the
 block's boundary only the views changed.
 
-`make signoff` now rebuilds release 1.0 and signs it off, then builds the ECO and signs it off, with
-the own checks on both layouts, the ECO's own tests and the views of release 1.1.
+Release 1.1 is commit `928f3f1`. From a fresh clone of it with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt release 1.0 and printed SIGNOFF PASS for `quanah_irc` (30 checks),
+then built the ECO and printed SIGNOFF PASS for `quanah_irc_eco1` (31 checks, frozen and goals among
+them), passed the six own checks on both layouts and release 1.1's own tests, and wrote and read back
+every view of release 1.1, in 65 minutes (run R16, record *Release 1.1*). Both layouts are bit for bit
+those of R13 and R15. Still open: the 8 tracks of global-route overflow of release 1.0, which the ECO
+keeps, and the setup margin of +0.051 ns at ss.
 
 ## RTL freeze
 
