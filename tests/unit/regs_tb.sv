@@ -14,7 +14,9 @@ module regs_tb;
   localparam realtime RX_RESET_MIN = 4 * RX_PERIOD;
 
   localparam int CFG_BITS = 40;
-  localparam logic [CFG_BITS-1:0] CFG_RESET = {1'b0, 11'd1024, 8'd24, 8'd16, 8'd16, 4'd2};
+
+  // reset values of CTRL to MASK_RADIUS in the register map
+  localparam logic [CFG_BITS-1:0] CFG_RESET = {1'b0, 11'd1024, 8'd8, 8'd16, 8'd8, 4'd2};
 
   localparam int FRAMING = 0;
   localparam int OVERFLOW = 1;
@@ -50,21 +52,18 @@ module regs_tb;
   irc_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_pin_n),
-    .scan_mode (1'b0),
     .rst_n_out (core_rst_n)
   );
 
   irc_reset_sync u_rx_reset_sync (
     .clk       (rx_clk),
     .rst_n_in  (rx_rst_pin_n),
-    .scan_mode (1'b0),
     .rst_n_out (rx_rst_n)
   );
 
   irc_reset_sync u_apb_reset_sync (
     .clk       (apb_clk),
     .rst_n_in  (apb_rst_pin_n),
-    .scan_mode (1'b0),
     .rst_n_out (apb_rst_n)
   );
 
@@ -236,7 +235,7 @@ module regs_tb;
   int group_errors = 0;
 
   function automatic void report(input string message);
-    $display("%t ERROR %s", $realtime, message);
+    $display("ERROR %0.1f ns: %s", $realtime, message);
     errors++;
   endfunction
 
@@ -419,6 +418,49 @@ module regs_tb;
     endcase
   endfunction
 
+  function automatic string field_name(input int index);
+    case (index)
+      0: return "ENABLE";
+      1: return "RANGE_CELLS";
+      2: return "COH_THR";
+      3: return "POW_THR";
+      4: return "RES_THR";
+      default: return "MASK_RADIUS";
+    endcase
+  endfunction
+
+  // staging register reset values
+  function automatic void check_staged_reset(input string when);
+    logic [31:0] staged_value;
+    logic [31:0] reset_value;
+    for (int i = 0; i < 6; i++) begin
+      staged_value = shadow_field(staged_bus, i);
+      reset_value = shadow_field(CFG_RESET, i);
+      if (staged_value !== reset_value) begin
+        report($sformatf("%s: %s staged %0d, expected %0d", when, field_name(i), staged_value, reset_value));
+      end
+    end
+  endfunction
+
+  // Check once at the first core edge in each reset and once at the first edge
+  // after it. No copy can commit at that edge, because the core's request
+  // synchronizer was cleared in the reset.
+  bit in_core_reset = 1'b0;
+  int staged_reset_checks = 0;
+
+  always @(posedge core_clk) begin
+    #0.1;
+    if (core_rst_n === 1'b0 && !in_core_reset) begin
+      check_staged_reset("in a core reset");
+      in_core_reset = 1'b1;
+      staged_reset_checks++;
+    end else if (core_rst_n === 1'b1 && in_core_reset) begin
+      check_staged_reset("after a core reset");
+      in_core_reset = 1'b0;
+      staged_reset_checks++;
+    end
+  end
+
   // APB master. An APB reset aborts an access in flight, as the bus would be
   // reset with it.
   bit abort = 1'b0;
@@ -587,6 +629,7 @@ module regs_tb;
   logic [31:0] busy_values [6] = '{32'd1, 32'd768, 32'h5A, 32'hC3, 32'h69, 32'd7};
 
   initial begin
+    $timeformat(-9, 1, " ns", 12);
     randomize_crossings();
     #(3 * APB_PERIOD);
     checking = 1'b1;
@@ -907,11 +950,18 @@ module regs_tb;
     end
     group_end("saturation");
 
+    $display("regs_tb: staged reset values checked %0d times", staged_reset_checks);
+    if (staged_reset_checks < 2) begin
+      report("staged reset values never checked");
+      failed++;
+    end
     $display("regs_tb: %0d passed, %0d failed, %0d errors", passed, failed, errors);
+    $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || errors != 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "regs_tb: %0d errors", errors);
     end
-    $display("%0d passed, %0d failed", passed, failed);
+    $display("BENCH PASS");
     $finish;
   end
 
