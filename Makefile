@@ -10,6 +10,7 @@ ECO_CONFIG = signoff/quanah_irc_eco1.toml
 include tools/tools.mk
 -include tools/eco1.mk
 -include tools/eco1_sim.mk
+-include tools/regs_unit.mk
 
 .PHONY: help cases model-test elab-neighbors early floorplan-check route-check congestion-map utilization-final exception-report own-checks views signoff ci
 
@@ -29,6 +30,10 @@ help:
 	@echo "make views          hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, and their read-back"
 	@echo "make rx-lanes-table receive lane table of both corners for the run named in RX_RUN"
 	@echo "make pin-table      pin table of the final layout for the run named in RX_RUN"
+	@echo "make narrow-final   release 2.0: the narrow derivative's layout to GDS"
+	@echo "make narrow-own-checks  own checks of the derivative's layout"
+	@echo "make narrow-views   hand-off views of the derivative, named after its level"
+	@echo "make release-checksums  DEF and GDS of the rebuilt releases 1.0 and 1.1 against recorded checksums"
 	@echo "make signoff        everything from a clean checkout, the sign-off command, own checks, views"
 	@echo "make ci             what CI runs on every landing"
 
@@ -116,8 +121,17 @@ signoff:
 	@$(MAKE) --no-print-directory eco1-own-checks || echo "release 1.1 own checks" >> $(OWN_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory eco1-tests || echo "release 1.1 tests" >> $(OWN_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory eco1-views || echo "release 1.1 views" >> $(OWN_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory release-checksums || echo "release checksums" >> $(OWN_DIR)/signoff.failed
+	@echo "signoff: release 2.0, $(NARROW_CONFIG)"
+	@mkdir -p $(NARROW_DIR)
+	@$(MAKE) --no-print-directory narrow-final || echo "release 2.0 layout" >> $(OWN_DIR)/signoff.failed
+	@$(SIGNOFF) run $(NARROW_CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(NARROW_DIR)/signoff.log; \
+	tail -n 1 $(NARROW_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || echo "release 2.0 sign-off" >> $(OWN_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory narrow-own-checks || echo "release 2.0 own checks" >> $(OWN_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory narrow-equiv || echo "release 2.0 equivalence" >> $(OWN_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory narrow-views || echo "release 2.0 views" >> $(OWN_DIR)/signoff.failed
 	@if [ -s $(OWN_DIR)/signoff.failed ]; then echo "signoff: FAIL in $$(paste -s -d ',' $(OWN_DIR)/signoff.failed)"; exit 1; fi; \
-	echo "signoff: PASS, release 1.0 and release 1.1"
+	echo "signoff: PASS, release 1.0, release 1.1 and release 2.0"
 
 # CI: the sign-off command's source checks, the model, and the full flow to GDS with its own checks
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
@@ -126,9 +140,12 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j 8 --out build/signoff/ci
 	@echo "ci: reference model"
 	$(MAKE) model-test
-	@echo "ci: synthesis and layout"
+	@echo "ci: synthesis and layout of release 1.0 and the derivative, side by side after both floorplans"
 	$(MAKE) synth
-	$(MAKE) layout-final
+	$(MAKE) eco1-synth
+	$(MAKE) layout-floorplan
+	$(MAKE) narrow-floorplan
+	$(MAKE) -j 2 layout-final narrow-final
 	@echo "ci: early sign-off on the placed design"
 	$(MAKE) early
 	@echo "ci: floorplan and scan targets"
@@ -145,6 +162,11 @@ ci:
 	$(MAKE) eco1-route-check
 	@echo "ci: release 1.1, equivalence of the ECO's netlist with the patched RTL"
 	$(MAKE) eco1-equiv
+	@echo "ci: release 2.0, early sign-off, floorplan and scan targets, routed layout, equivalence"
+	$(MAKE) narrow-early
+	$(MAKE) narrow-floorplan-check
+	$(MAKE) narrow-route-check
+	$(MAKE) narrow-equiv
 	@echo "ci: passed"
 
 # Release 1.1: a functional ECO on release 1.0's routed database
@@ -201,3 +223,76 @@ eco1-tests:
 # Hand-off views of the ECO's layout
 eco1-views: eco1-sources
 	@$(MAKE) --no-print-directory views LAYOUT_VARIANT=$(ECO_VARIANT) OWN_DIR=$(ECO_OWN_DIR) VIEWS_DIR=$(ECO_DIR)/views
+
+# Release 2.0: the narrow derivative, release 1.1's design laid out anew
+# It takes release 1.1's patched copy and synthesized netlist as they are, and runs the layout
+# rules with its own flow settings (flow/narrow), variant and result folders.
+NARROW_CONFIG  = signoff/quanah_irc_narrow.toml
+NARROW_VARIANT = narrow
+NARROW_DIR     = build/narrow
+NARROW_OWN_DIR = $(NARROW_DIR)/own
+NARROW_RESULTS = $(LAYOUT_WORK)/results/sky130hd/quanah_irc/$(NARROW_VARIANT)
+NARROW_LOGS    = $(LAYOUT_WORK)/logs/sky130hd/quanah_irc/$(NARROW_VARIANT)
+NARROW_REPORTS = $(LAYOUT_WORK)/reports/sky130hd/quanah_irc/$(NARROW_VARIANT)
+NARROW_VARS    = LAYOUT_VARIANT=$(NARROW_VARIANT) LAYOUT_FLOW=$(CURDIR)/flow/narrow \
+  LAYOUT_NETLIST=$(CURDIR)/$(ECO_NETLIST)
+NARROW_MAKE    = $(MAKE) --no-print-directory $(NARROW_VARS)
+
+.PHONY: narrow-floorplan narrow-place narrow-cts narrow-route narrow-eco narrow-final narrow-picture
+narrow-floorplan narrow-place narrow-cts narrow-route narrow-eco narrow-final narrow-picture: eco1-synth
+	@$(NARROW_MAKE) $(patsubst narrow-%,layout-%,$@)
+
+.PHONY: narrow-early narrow-floorplan-check narrow-route-check narrow-congestion-map narrow-equiv
+.PHONY: narrow-own-checks narrow-views narrow-rx-table narrow-pin-table
+narrow-early: narrow-place
+	$(SIGNOFF) run $(NARROW_CONFIG) --early $(NARROW_RESULTS)/3_place.def -j 4 --out build/signoff/narrow_early
+
+# Floorplan and scan targets on the placed derivative
+narrow-floorplan-check: narrow-place
+	$(PYTHON) scripts/check_floorplan_narrow.py --def $(NARROW_RESULTS)/3_place.def --config flow/narrow/config.mk
+
+# The rows of signoff/pending that name layout base are release 1.0's and 1.1's, so the derivative's
+# route check reads the others only. The router writes no congestion report when no overflow is
+# left, and the log then has to show it.
+narrow-route-check:
+	@mkdir -p $(NARROW_DIR); grep -v -e '(layout base' signoff/pending > $(NARROW_DIR)/route_pending || true
+	$(PYTHON) scripts/grt_final.py --log $(NARROW_LOGS)/5_1_grt.log --report $(NARROW_REPORTS)/congestion_final.rpt \
+	  --out $(NARROW_DIR)/congestion_final.rpt
+	$(PYTHON) scripts/check_route.py --logs $(NARROW_LOGS) --route-log $(NARROW_LOGS)/5_2_route.log \
+	  --congestion $(NARROW_DIR)/congestion_final.rpt --eco-log $(NARROW_LOGS)/5_4_eco.log \
+	  --pending $(NARROW_DIR)/route_pending
+
+narrow-congestion-map:
+	@$(NARROW_MAKE) congestion-map
+
+narrow-equiv: narrow-final
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(NARROW_RESULTS)/6_final.v EQUIV_DIR=$(NARROW_DIR)/equiv \
+	  EQUIV_SOURCES="$(ECO_RTL)" EQUIV_STAGES=$(ECO_SYN_DIR)/stages
+
+# Own checks of the derivative's final layout, with the patched testbench
+NARROW_OWN_CHECKS = scan-flush reset-x-netlist clock-report rx-lanes-final utilization-final \
+  narrow-route-check narrow-floorplan-check
+narrow-own-checks: eco1-sources
+	@$(NARROW_MAKE) own-checks OWN_DIR=$(NARROW_OWN_DIR) \
+	  SCAN_TOP=$(ECO_SRC)/tb/scan_flush_tb.sv RESET_X_TOP=$(ECO_SRC)/tb/reset_x_tb.sv OWN_CHECKS="$(NARROW_OWN_CHECKS)"
+
+# Hand-off views, named after the level. The views rules name their files after the module, so
+# they are written and read back under that name, then copied.
+NARROW_VIEWS = $(NARROW_DIR)/views
+narrow-views: eco1-sources
+	@$(NARROW_MAKE) views OWN_DIR=$(NARROW_OWN_DIR) VIEWS_DIR=$(NARROW_DIR)/views_module
+	@rm -rf $(NARROW_VIEWS); mkdir -p $(NARROW_VIEWS); \
+	for view in $(NARROW_DIR)/views_module/quanah_irc*; do \
+	  name=$$(basename $$view); cp $$view $(NARROW_VIEWS)/quanah_irc_narrow$${name#quanah_irc}; \
+	done; ls $(NARROW_VIEWS); echo "narrow views: $$(ls $(NARROW_VIEWS) | wc -l) files in $(NARROW_VIEWS)"
+
+narrow-rx-table:
+	@$(NARROW_MAKE) rx-lanes-table OWN_DIR=$(NARROW_OWN_DIR) RX_RUN="$(RX_RUN)" RX_TABLE=$(RX_TABLE)
+
+narrow-pin-table:
+	@$(NARROW_MAKE) pin-table OWN_DIR=$(NARROW_OWN_DIR) RX_RUN="$(RX_RUN)" PIN_TABLE=$(PIN_TABLE)
+
+# Checksums of the rebuilt releases 1.0 and 1.1 against the recorded ones
+.PHONY: release-checksums
+release-checksums:
+	$(PYTHON) scripts/layout_checksum.py --record runs/release_checksums.txt

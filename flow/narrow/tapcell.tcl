@@ -1,0 +1,1 @@
+../tapcell.tcl
