@@ -35,3 +35,23 @@ quanah_irc_eco1,setup_slack_ns,0.051223
 quanah_irc_eco1,synth_cells,63143
 quanah_irc_eco1,timed_endpoints,101315
 quanah_irc_eco1,wire_length_um,4.15433e+06
+quanah_irc_narrow,bench_cycles,16249
+quanah_irc_narrow,bench_lag_cycles,56
+quanah_irc_narrow,bench_recovery_cycles,2366
+quanah_irc_narrow,bench_residue_db,-7.54
+quanah_irc_narrow,bench_stream_samples_per_cycle,1
+quanah_irc_narrow,cell_area_um2,944720
+quanah_irc_narrow,core_area_um2,5.94499e+06
+quanah_irc_narrow,die_area_um2,6.20515e+06
+quanah_irc_narrow,die_height_per_width,1.09882
+quanah_irc_narrow,die_width_per_height,0.910064
+quanah_irc_narrow,excepted_endpoints,38684
+quanah_irc_narrow,exceptions,18
+quanah_irc_narrow,hold_slack_ns,0.100766
+quanah_irc_narrow,max_delays_ns,10
+quanah_irc_narrow,period_ns,10
+quanah_irc_narrow,power_mw,266.94
+quanah_irc_narrow,setup_slack_ns,0.335469
+quanah_irc_narrow,synth_cells,63143
+quanah_irc_narrow,timed_endpoints,101319
+quanah_irc_narrow,wire_length_um,4.34863e+06
