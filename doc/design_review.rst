@@ -355,3 +355,54 @@ not exist yet.
        restart case, an enabling marker that waits 9 cycles for the drop and a sweep
        that starts in the slot of the last centre output in the cycle of one of its
        flag write-backs)
+
+Derivative for a narrow slot
+============================
+
+The plan's section on the narrow derivative was checked in the same way, by working its
+budgets through against release 1.0's figures. Rows 29 to 31 came from that check, where
+they are findings 13 to 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The plan had the floorplan script rewritten to derive the new arrangement while still
+       giving release 1.0's. Release 1.1 is an ECO on release 1.0's rebuilt database, so one
+       database unit of difference in a region height, or another creation order of macros
+       and blockages, changes global placement and everything after it in both releases.
+       Sharing the flow variant would also write the derivative into release 1.0's result
+       folders.
+     - high
+     - Every script, setting and input of releases 1.0 and 1.1 stays as it is. The
+       derivative has its own floorplan, pin, region, power-grid, scan, clock and ECO
+       settings in ``flow/narrow``, its own flow variant and result folders, and reads release
+       1.1's patched copy and netlist unchanged.
+     - ``make release-checksums`` (DEF and GDS of the rebuilt releases against
+       ``runs/release_checksums.txt``, run by ``make signoff``; seen to fail on a rebuild with
+       one changed placement setting); ``git diff 928f3f1`` of the releases' inputs is empty
+       (*Release 2.0*)
+   * - 30
+     - With 60 um gaps the two gaps of a row carry about 260 crossing wires on about 390
+       tracks of met2 and met4, the only layers that cross a macro row. The plan counted met3,
+       which runs east to west, missed the APB wires, and had the read bits of rows 1 and 4
+       cross one macro row instead of two.
+     - medium
+     - The gaps are sized from a count of crossing nets in the netlist against met2 and met4
+       less pin access and straps, and checked on the routed layout.
+     - the count and the routed crossings per gap in *Floorplan of the narrow derivative*;
+       global routing with no overflow, held by ``make narrow-route-check`` in CI
+   * - 31
+     - The plan's band of 680 to 720 um gave about 54 to 56% over the placeable area, because
+       the four narrow regions fill less than their share.
+     - medium
+     - The gaps and narrow regions are set first, the south region is kept to 30 to 40 um, and
+       the band is derived last for 58% overall.
+     - utilization per region after the first placement in *Floorplan of the narrow
+       derivative*; ``make narrow-floorplan-check`` in CI (58% within 2 points)

@@ -38,6 +38,74 @@ views of release 1.1 (``make eco1-views``, under ``build/eco1/views``) and take 
 chain order for test patterns from its netlist, since chain 3 ends on another register.
 
 
+
+Release 2.0: the narrow derivative
+==================================
+
+Release 2.0 adds a second hard block of the same design for slots at most 2,400 um wide:
+``quanah_irc_narrow``, 2376.36 um by 2611.20 um (6.205 mm2), built by ``make narrow-final``.
+It is release 1.1's design laid out anew, with the same ports, behaviour, clocks, modes and
+port budgets, so the rest of these notes applies to it except where this section says
+otherwise. Its twelve macros stand in four rows of three, and its views (``make
+narrow-views``, under ``build/narrow/views``) are named after the level, while the macro and
+the module inside them keep the name ``quanah_irc``. The figures here are from layout run N33
+and sign-off run S4 on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - At the boundary
+     - Release 1.1
+     - Release 2.0
+   * - outline
+     - 2973.90 x 1950.24 um
+     - 2376.36 x 2611.20 um
+   * - ``core_clk`` and ``core_rst_n``
+     - north edge, at 1457.05 and 1457.97 um
+     - east edge, at 1209.38 and 1208.02 um
+   * - ``scan_clk``
+     - north edge beside ``core_clk``, at 1458.89 um
+     - north edge with the other scan pins, at 1576.65 um
+   * - receive pins
+     - west edge, 684.25 to 802.93 um
+     - west edge around the band's middle, ``rx_clk`` at 1293.02 um
+   * - stream pins
+     - east edge
+     - east edge, 1360.34 to 1405.22 um
+   * - APB and scan pins
+     - north edge
+     - north edge, APB from 735.77 um, scan from 1576.65 to 1641.05 um
+   * - views
+     - ``quanah_irc.*``
+     - ``quanah_irc_narrow.*``
+
+Every pin position is listed in *Quanah-IRC pins, layout narrow of release 2.0, run N33*, and
+the receive lanes in *Quanah-IRC receive lanes, layout narrow of release 2.0, run N33*. As in
+release 1.0 the block's supply pins are its met5 straps, 1.6 um wide at a pitch of 27.2 um,
+running from the west to the east edge, and the abstract obstructs every layer over the whole
+outline. Its own met4 straps stand at twice release 1.0's pitch, which the chip does not see.
+
+The scan chains follow release 1.1's rules: eight chains from ``scan_in[i]`` to
+``scan_out[i]``, 2,213 to 2,282 registers each and four lockup latches, every chain ending on a
+core control register with a live reset. The order of the registers differs from release
+1.1's, so take it from the derivative's netlist.
+
+The clock latencies differ too, and with them the edges that the port budgets count from. The
+mean arrival of ``core_clk`` at the registers, from which sign-off run S4 measures the port skew,
+is 4.056 ns after the edge at the pin at ss (1.526 ns at ff), against release 1.0's 3.401 ns. For
+``apb_clk`` it is 1.785 ns, and for ``scan_clk`` in shift mode 4.828 ns. Clock the chip's registers
+on the stream and the APB port with the derivative's latency, or take the difference from the
+budget. Power on the workload run is 266.9 mW at tt, of which the macros are 146.4 mW (the macro
+Liberty's 50.4 mW and the 96 mW assumed, as for release 1.0), and the static IR drop is 0.105%
+(1.89 mV on ``VDD``).
+
+The derivative's routed netlist is proved equal to release 1.1's patched RTL by the project's
+equivalence check. Sign-off's own comparison with the RTL proves every output, clock and reset,
+and leaves 1,044 of its 54,706 compare points, the energy lanes' squares, to 20,000 random cycles
+without a difference, as it does for releases 1.0 (1,043) and 1.1 (1,044).
+
+
 Clocks
 ======
 
@@ -291,8 +359,11 @@ edge, so chip straps on met5 can abut them at the west and east edges of the blo
      - 0.061% (1.09 mV on ``VSS``), against 3% per rail
 
 Both figures are estimates, because the SRAM's power comes only from its typical
-Liberty and from the 8 mW assumed for each macro. Note that the workload run gives
-about 12.2 mW per macro, half as much again as assumed. The IR drop is computed with
+Liberty and from the 8 mW assumed for each macro. The macro power of 146.4 mW in
+sign-off runs R13 (layout base) and R15 (release 1.1) is the sum of two parts: the
+macro Liberty's 50.4 mW on the workload run, about 4.2 mW per macro, and the 96 mW
+that the IR-drop assumption adds (8 mW for each of the twelve macros). The workload
+therefore draws about half of the power assumed per macro. The IR drop is computed with
 each strap held at the supply over its whole length, so the drop of the chip grid up
 to the straps adds to it. met5 is the top routing layer and the abstract obstructs it
 over the whole outline apart from the straps, so the chip grid cannot pass over the

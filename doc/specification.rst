@@ -1293,3 +1293,146 @@ is 0.716 ns and 0.467 ns. In run R12 on layout c16, with ``scan_clk`` over the e
 gap and the deeper core tree, the mean was 5.104 ns and 81 of 196 port registers
 lay more than 1.5 ns ahead, the earliest 1.836 ns. In run R9 the mean was 4.515 ns and
 the worst register 1.177 ns ahead.
+
+
+Derivative for a narrow slot
+============================
+
+The narrow derivative (level ``quanah_irc_narrow``, layout ``narrow``) is release 1.1's
+design laid out anew for a slot at most 2,400 um wide. It takes release 1.1's patched RTL
+and its synthesized netlist as they are, so its function, ports, clocks, modes, budgets and
+bench figures are those of the sections above. Only the floorplan and the clock, scan and
+routing steps differ, and the flow keeps them in ``flow/narrow``.
+
+Rows and regions of the derivative
+----------------------------------
+
+The twelve macros stand in four rows of three, mirrored about the central band: rows 1 and
+3 in R0, rows 2 and 4 in MX. Rows 2 and 3 read into the band, rows 1 and 4 into the north
+and south regions, and each pair of rows shares a write channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - From the north edge
+     - Height
+     - Contents
+   * - north region
+     - 58.32 um
+     - a 15 um cell strip at the row 1 read pins, APB and scan pins above
+   * - row 1, R0
+     - 416.54 um
+     - reads face north, writes face south
+   * - channel 1
+     - 83.16 um
+     - a 15 um cell strip along the write pins of each of rows 1 and 2
+   * - row 2, MX
+     - 416.54 um
+     - writes face north, reads face south
+   * - central band
+     - 648.96 um
+     - receive unit at the west edge, FIFO, crossbar, datapath, stream at the east edge
+   * - row 3, R0
+     - 416.54 um
+     - reads face north, writes face south
+   * - channel 2
+     - 83.16 um
+     - as channel 1, for rows 3 and 4
+   * - row 4, MX
+     - 416.54 um
+     - writes face north, reads face south
+   * - south region
+     - 33.68 um
+     - a 15 um cell strip at the row 4 read pins
+
+The heights leave out each row's 2 um halo. Every macro's top edge sits 0.8 um above a
+multiple of 6.9 um, as in layout base.
+
+Sizes of the derivative
+-----------------------
+
+Only met2 and met4 cross a macro row, so the gaps are sized from the nets that cross the
+busiest row, row 2. The floorplan script counts them in the netlist: 433 nets, of which 122
+belong to the write ports of rows 1 and 2, 112 run between the APB registers and the core and
+90 carry the read bits of row 1 (record *Floorplan of the narrow derivative*). After a
+reserve of 0.2 of met2 and 0.1 of met4 for pin access and the tracks that the met4 straps
+take, a micron of channel offers 2.653 tracks, and the crossing wires may take half of them.
+The two gaps and the two side margins (50.14 um west and 30.36 um east) must then be 326.4 um
+wide together:
+
+.. math::
+
+   g = \frac{433 / (0.5 \times 2.653) - 80}{2} = 123.2\ \mu\mathrm{m} \rightarrow 123.28\ \mu\mathrm{m}
+
+.. math::
+
+   W_{die} = 50.14 + 3 \times 683.1 + 2 \times 123.28 + 30.36 = 2376.36\ \mu\mathrm{m}
+
+The west margin is wider because a west macro has ten side pins (``addr0``, ``csb0``,
+``web0``, ``clk0``) and an east macro six (``addr1``, ``csb1``). The write channels are
+85 um. Gaps, channels and regions are set first, and the band is derived last from the cell
+area, with the same allowances for scan and repair as layout base, for 58% over the
+placeable area: 648.96 um. The die is 2376.36 x 2611.20 um (6.205 mm2, 1.10:1) and the core
+2295.86 x 2589.44 um.
+
+Soft blockages keep cells out of the gaps, out of 15 um at each end of a gap and 90 um along
+the channel or band on either side of it, out of the narrow regions beyond their strips, and
+out of an 80 um square at the band's middle, where the core clock's root stands. A site of
+padding is kept beside the crossbar's small many-input cells. The FIFO's write side is fenced
+where release 1.0 placed it relative to the receive pins (words within 170 um above and below
+the band's middle and 100 um of the core edge), because it sets the receive tree's insertion.
+The capture fence is that of layout base.
+
+Pins of the derivative
+----------------------
+
+Receive lanes and ``rx_clk`` are on the west edge at the band's middle, ``rx_clk`` among the
+lanes. The stream pins are on the east edge at the band's middle, with ``core_clk`` and
+``core_rst_n`` just south of them. APB pins are on the north edge over the west gap of row 1,
+and the scan pins, ``scan_clk`` among them, over its east gap.
+
+Clock trees of the derivative
+-----------------------------
+
+``core_clk`` enters on the east edge. The clock step moves the core clock's mux and root
+inverter to the middle of the band before the tree is built, so that the tree reaches the
+die's four corners, about 2.4 mm away, evenly. Left where placement put them, between the
+``core_clk`` and ``scan_clk`` pins at the band's north edge, the tree was 4.74 ns deep at ss
+(run N4). The receive clock's mux and root inverter stand at the core's west edge at the height
+of the ``rx_clk`` pin. The other rules of the receive tree are those of layout base.
+
+Layout narrow (run N33) meets every limit. The project's clock report gives the core registers
+3.957 to 4.283 ns at ss (skew 0.326 ns), and 3.853 to 4.311 ns with the macro clock pins. The
+receive tree's latest sink, a FIFO word, sees 1.460 ns at ss, and the 30 capture flops lie within
+0.032 ns of each other at ss and 0.018 ns at ff. Every lane's data stays within 0.211 ns of its
+clock at ss and 0.065 ns at ff (*Quanah-IRC receive lanes, layout narrow of release 2.0, run
+N33*).
+
+In shift mode ``scan_clk`` reaches the three root muxes from the north edge. The receive and
+APB trees are 2 to 3 ns shallower than the core tree, so the clock step puts buffers ahead of
+the ``scan_clk`` input of their root muxes until the earliest register of each is within
+1.2 ns of the mean arrival, inside the port window of 1.5 ns. The shift budgets count from
+that mean. Sign-off run S4 measures the mean at 4.828 ns at ss and the earliest port register
+1.192 ns ahead of it.
+
+Grid and routing of the derivative
+----------------------------------
+
+The grid is that of layout base except for the met4 pitch, which is 108.56 um. Each met4 strap
+drops a via stack to every rail, which cuts the met2 and met3 capacity of the gcell edges at
+the strap, and those edges held most of the last tracks of overflow in the band. Signals route
+on met1 to met4. Global routing ends with no overflow, and sign-off run S4 finds a static drop
+of 0.105% (1.89 mV on ``VDD``) against 3%.
+
+The post-route ECO runs with a setup margin of 0.25 ns, because metal fill after it adds
+coupling to the band's long datapath wires (0.15 ns on the phasor lanes' unit vector paths in
+run N23). The flow's worst setup slack at ss after fill is +0.286 ns, and sign-off run S4 finds
++0.335 ns at ss and +0.101 ns of hold at ff.
+
+Scan chains of the derivative
+-----------------------------
+
+The chains follow the rules of `Test`_. The derivative's stitch follows each candidate end
+register's output through buffers and inverters to the ports, so every chain ends on a core
+control register with a live reset that reaches no port, from the start.

@@ -164,6 +164,52 @@ is named. Overflow is the global router's, in tracks. Area is the standard-cell 
      - 8
      - 0
      - 0.930
+   * - N1
+     - narrow derivative, first floorplan (write channels 60 um, side margins 30 um)
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - 42 (109 at the first route)
+     - 0
+     - n/a
+   * - N4, S1
+     - narrow derivative, channels 70 um, margins 40 um; sign-off run S1
+     - sign-off, failed clocks (shift port skew 2.247 ns) and electrical (a port without buffer)
+     - +0.287 (after the ECO, before fill)
+     - 0
+     - +0.134 (after the ECO)
+     - 4
+     - 0
+     - n/a
+   * - N24, S3
+     - narrow derivative, routability-driven placement, ECO setup margin 0.25 ns; sign-off run S3
+     - sign-off, failed slack (core tree 5.287 ns in the clock report)
+     - -0.125
+     - n/a
+     - +0.095
+     - 0
+     - 0
+     - 0.988
+   * - N30
+     - narrow derivative, met4 straps at 108.56 um, gaps 123.28 um
+     - GDS, clock report (receive tree 1.520 ns)
+     - +0.945 (flow)
+     - 0
+     - +0.133 (flow)
+     - 0
+     - 0
+     - n/a
+   * - N33, S4
+     - narrow derivative as committed at 5c7297f (receive mux at the ``rx_clk`` pin); sign-off
+       run S4 with ``--record``
+     - sign-off, SIGNOFF PASS, own checks passed
+     - +0.335
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 0.945
 
 Records:
 
@@ -180,6 +226,9 @@ Records:
 * *Release 1.0* (R14): ``release_1_0.rst``
 * *Release 1.1: functional ECO* (R15): ``eco1.rst``
 * *Release 1.1* (R16): ``release_1_1.rst``
+* *Assertions before the first reset*: ``assertions_reset.rst``
+* *Floorplan of the narrow derivative* (N33): ``narrow_floorplan.rst``
+* *Closure of the narrow derivative* (N1 to N36, S1, S3, S4): ``narrow_closure.rst``
 
-``runs/signoff.csv`` holds the main figures of R13 (``quanah_irc``) and of R15 (``quanah_irc_eco1``),
-written by the sign-off command's ``--record``.
+``runs/signoff.csv`` holds the main figures of R13 (``quanah_irc``), of R15 (``quanah_irc_eco1``)
+and of S4 (``quanah_irc_narrow``), written by the sign-off command's ``--record``.
