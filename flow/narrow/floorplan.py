@@ -75,9 +75,9 @@ STRAP_MET2_TRACKS = 4
 # The side margins beside the outer macros, outside the core, carry crossing
 # wires too, those of the outer macros' side pins first.
 # Crossing wires may take this share of the usable tracks, since the gaps also
-# carry the clock tree's branches and the detours around macro pins. Release
-# 1.0's gaps were at about 0.6 of their usable tracks and its global route still
-# ended 8 tracks over.
+# carry the clock tree's branches and the detours around macro pins. The gaps of
+# release 1.0's busiest row carry 51% to 97% of their usable tracks in its routed
+# layout, and its global route ends 8 tracks over.
 GAP_SHARE = 0.5
 GAP_MIN = 60.0
 
