@@ -24,7 +24,7 @@ foreach name {u_core_clock_mux.u_mux u_core_clock_mux.u_root} {
 
 # Move the receive clock's mux and root inverter to the core's west edge at the
 # height of the rx_clk pin. Where placement left them, at the top of the capture
-# fence 45 um above the pin, the pin's wire and the mux cost 30 ps more, and the
+# fence 45 um above the pin, the pin's wire and the mux cost 25 ps more, and the
 # FIFO words reached 1.520 ns at ss against the limit of 1.5 (run N30).
 set pin_box [[lindex [[$block findBTerm rx_clk] getBPins] 0] getBBox]
 set x [expr {round($core_x0 * $micron)}]

@@ -4,8 +4,9 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Keep a site free on each side of the small many-input cells that the crossbar
-# and the datapath's muxes are built of. Without it their pins crowded the band,
-# and global routing ended 2 to 15 tracks over in runs N2 to N11.
+# and the datapath's muxes are built of. Without it global routing ended over
+# capacity in the band's middle, among these cells, in runs N2 to N11, and the
+# first run with it (N12) ended with no overflow.
 set_placement_padding -masters {sky130_fd_sc_hd__a221oi_1 sky130_fd_sc_hd__o22ai_1 sky130_fd_sc_hd__a22oi_1
   sky130_fd_sc_hd__o221ai_1 sky130_fd_sc_hd__a222oi_1 sky130_fd_sc_hd__a2bb2oi_1 sky130_fd_sc_hd__o2bb2ai_1
   sky130_fd_sc_hd__a22o_1 sky130_fd_sc_hd__o22a_1} -left 1 -right 1

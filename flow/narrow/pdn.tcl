@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 # The met4 pitch is four macro-grid pitches. Each strap's via stack down to the
 # rails blocks met2 and met3, and the gcell edges at the strap columns have a
 # quarter less capacity: they held most of the last tracks of overflow in the
-# band (runs N27 and N29). The drop stays far under the 3% allowed.
+# band (runs N15, N20 and N29). The drop stays far under the 3% allowed.
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 108.56 -offset 13.57
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
