@@ -58,3 +58,49 @@ The derivative's own checks were seen to fail on bad inputs too: ``scripts/check
 on release 1.0's placed layout fails ten items (width, rows, the edge and height of the clock pins, the FIFO fences
 and chain 3's end, which reaches ``out_valid``), and ``scripts/grt_final.py`` on run N4's route
 log, with its congestion report taken away, fails because the log shows overflow left.
+
+Release run
+===========
+
+Release run R17 cloned commit ``c6745d1`` afresh beside the project, with an empty ``build/``, and ran
+``make signoff SIGNOFF_FLAGS=--release`` on 8 threads for each sign-off. It took 106.8 minutes and
+ended with ``signoff: PASS, release 1.0, release 1.1 and release 2.0``. Its lines:
+
+::
+
+    SIGNOFF PASS quanah_irc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own-checks: 6 passed, 0 failed
+    SIGNOFF PASS quanah_irc_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    own-checks: 6 passed, 0 failed
+    eco1 tests: 2 passed, 0 failed
+    views read-back: every view read without a warning
+    layout_checksum: all 4 layouts match runs/release_checksums.txt
+    SIGNOFF PASS quanah_irc_narrow: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own-checks: 7 passed, 0 failed
+    equiv: PASS
+    narrow views: 9 files in build/narrow/views
+    signoff: PASS, release 1.0, release 1.1 and release 2.0
+
+The commits after ``c6745d1`` change documents and comments only (three comments of ``flow/narrow``
+among them).
+
+The record check compared each level's figures with ``runs/signoff.csv`` and passed (20, 20 and 22
+figures). The three final DEFs are bit for bit those of the working build: layout base
+``324ea253``, release 1.1 ``47a92e19`` and layout narrow ``4d90900c`` (MD5). Setup and hold at the
+worst corner are +0.051 ns and +0.087 ns for releases 1.0 and 1.1 and +0.335 ns and +0.101 ns for
+the derivative, as in R13, R15 and S4.
+
+CI
+==
+
+``.ci/run``, run with ``HOME`` unset on a fresh clone of commit ``c6745d1`` and an empty ``build/``,
+passed in 19.5 minutes while the release run shared the machine. It laid out release 1.0 and the
+derivative side by side after both floorplans, and its derivative is bit for bit layout N33 (the
+same MD5 of ``6_final.def``, ``4d90900c``), its release 1.0 bit for bit R16's (``324ea253``). The
+derivative's steps printed::
+
+    SIGNOFF PARTIAL quanah_irc_narrow (not signed off): 5 passed; not run: ...
+    check_floorplan_narrow: all checks passed
+    grt_final: no overflow left after the last route (last full route: 0 / 0 / 0)
+    check_route: 0 failed, 0 open and listed
+    equiv: PASS

@@ -210,6 +210,16 @@ is named. Overflow is the global router's, in tracks. Area is the standard-cell 
      - 0
      - 0
      - 0.945
+   * - R17
+     - release run: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit c6745d1,
+       releases 1.0, 1.1 and 2.0
+     - sign-off, SIGNOFF PASS with ``--release`` for all three, own checks, checksums and views passed
+     - +0.335 (2.0), +0.051 (1.0, 1.1)
+     - 0
+     - +0.101 (2.0), +0.087 (1.0, 1.1)
+     - 0 (2.0), 8 (1.0, 1.1)
+     - 0
+     - 0.945 (2.0)
 
 Records:
 
@@ -229,6 +239,7 @@ Records:
 * *Assertions before the first reset*: ``assertions_reset.rst``
 * *Floorplan of the narrow derivative* (N33): ``narrow_floorplan.rst``
 * *Closure of the narrow derivative* (N1 to N36, S1, S3, S4): ``narrow_closure.rst``
+* *Release 2.0* (R17): ``release_2_0.rst``
 
 ``runs/signoff.csv`` holds the main figures of R13 (``quanah_irc``), of R15 (``quanah_irc_eco1``)
 and of S4 (``quanah_irc_narrow``), written by the sign-off command's ``--record``.

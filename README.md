@@ -20,7 +20,8 @@ The current release is 2.0, a second layout of release 1.1's design for a slot a
 checks passed; frozen, rebuilt, levels, faults and record not applicable, the record being written by
 that run), every own check passed on its layout, and its global routing ends with no overflow.
 Release 1.1 (`quanah_irc_eco1`, a functional ECO on release 1.0's layout) passed sign-off in run R15
-and release 1.0 (`quanah_irc`, layout base) in run R13, and release run R16 rebuilt both bit for bit.
+and release 1.0 (`quanah_irc`, layout base) in run R13. Release run R17 rebuilt all three from a clean
+checkout bit for bit and printed SIGNOFF PASS for each with `--release`.
 Two items of releases 1.0 and 1.1 stay open. Their global routing ends 8 tracks over the capacity that
 its layer adjustments leave, although detailed routing then finishes with no violation (listed in
 `signoff/pending`, record *Global-route overflow after R9*), and their setup margin at ss is thin,
@@ -102,7 +103,8 @@ check).
 | Reset state on the routed netlist | no control output unknown | none unknown, scan_out included | own check on N33 | met |
 | Equivalence of the routed netlist | proved | equal to release 1.1's patched RTL (`make narrow-equiv`); sign-off's RTL check leaves 1,044 of 54,706 compare points to 20,000 random cycles | own check on N33, S4 | met |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.45% and 99.06%; 100% and 100% | S4 | met |
-| Releases 1.0 and 1.1 unchanged | DEF and GDS as recorded | checksums match | `make release-checksums` | met |
+| Releases 1.0 and 1.1 unchanged | DEF and GDS as recorded | checksums match | `make release-checksums` in R17 | met |
+| Release from a clean checkout | SIGNOFF PASS for every level | SIGNOFF PASS with `--release` for `quanah_irc`, `quanah_irc_eco1` and `quanah_irc_narrow` | R17 | met |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | S4 | met |
 
 ## Release 1.0
@@ -185,6 +187,17 @@ the routed netlist is proved equal to the patched RTL, and `make narrow-views` w
 GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and both modes' constraints as
 `build/narrow/views/quanah_irc_narrow.*`. The integration notes say what differs from release 1.1 at
 the boundary.
+
+Release 2.0 is commit `c6745d1`. From a fresh clone of it with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt releases 1.0 and 1.1 and printed SIGNOFF PASS for both, found their
+DEF and GDS equal to the recorded checksums, built the derivative and printed SIGNOFF PASS for
+`quanah_irc_narrow` (30 checks, the record among them), passed every own check on all three layouts,
+proved the derivative's routed netlist, and wrote and read back the views of releases 1.1 and 2.0, in
+107 minutes (run R17, record *Release 2.0*). All three layouts are bit for bit those of R13, R15 and
+N33. Open: `irc_stream.sv:85` fires before the first reset in 5 of 200 random starts (record
+*Assertions before the first reset*, for a later release, since release 1.1's sources stay as they
+are), and releases 1.0 and 1.1 keep their 8 tracks of global-route overflow and their setup margin of
++0.051 ns.
 
 ## RTL freeze
 
