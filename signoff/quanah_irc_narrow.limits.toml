@@ -123,10 +123,10 @@ max = 64
 figure = "bench_residue_db"
 max = 3.0
 
-# outline: within 7 mm2 until the derivative's floorplan fixes it
+# outline that the derivative's floorplan derives for 58% utilization: 2376.36 x 2611.20 um
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6205200
 
 # the second chip's slot is at most 2,400 um wide
 [[goal]]
