@@ -7,6 +7,7 @@ EQUIV_TOOL ?= eqcheck
 
 include tools/synth.mk
 include tools/sim.mk
+include tools/range.mk
 include tools/layout.mk
 include tools/equiv.mk
 include tools/unit.mk
