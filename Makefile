@@ -12,13 +12,14 @@ include tools/tools.mk
 -include tools/eco1_sim.mk
 -include tools/regs_unit.mk
 
-.PHONY: help cases model-test elab-neighbors early floorplan-check route-check congestion-map utilization-final exception-report own-checks views signoff ci
+.PHONY: help cases model-test elab-neighbors range-bench early floorplan-check route-check congestion-map utilization-final exception-report own-checks views signoff ci
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
 	@echo "make model-test     the reference model's own tests"
 	@echo "make elab-neighbors elaboration of the RTL at NEIGHBORS 1 to 7"
 	@echo "make bench          the top-level testbench, every run"
+	@echo "make range-bench    the top-level testbench at NEIGHBORS 2, 3, 5 and 6, on copies"
 	@echo "make synth          synthesis of the full design"
 	@echo "make layout-route   floorplan, placement, clock tree and routing"
 	@echo "make layout-eco     post-route ECO on the extracted wires"
@@ -30,7 +31,19 @@ help:
 	@echo "make views          hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, and their read-back"
 	@echo "make rx-lanes-table receive lane table of both corners for the run named in RX_RUN"
 	@echo "make pin-table      pin table of the final layout for the run named in RX_RUN"
+	@echo "make eco1-sources   release 1.1: the patched copy of rtl/ and tb/"
+	@echo "make eco1-final     release 1.1: the ECO on release 1.0's final database, fill and GDS"
+	@echo "make eco1-tests     release 1.1: staging register testbench and random starts with assertions"
+	@echo "make eco1-own-checks  own checks of the release 1.1 layout"
+	@echo "make eco1-equiv     equivalence of the ECO's netlist with the patched RTL"
+	@echo "make eco1-views     hand-off views of release 1.1"
+	@echo "make unit-regs      register unit testbench on release 1.1's patched copy"
+	@echo "make unit-regs-release  the same on release 1.0's RTL (fails, a listed miss)"
 	@echo "make narrow-final   release 2.0: the narrow derivative's layout to GDS"
+	@echo "make narrow-early   early sign-off on the derivative's placed design"
+	@echo "make narrow-floorplan-check  floorplan and scan check of the derivative"
+	@echo "make narrow-route-check  route check of the derivative against signoff/pending"
+	@echo "make narrow-equiv   equivalence of the derivative's routed netlist with the patched RTL"
 	@echo "make narrow-own-checks  own checks of the derivative's layout"
 	@echo "make narrow-views   hand-off views of the derivative, named after its level"
 	@echo "make release-checksums  DEF and GDS of the rebuilt releases 1.0 and 1.1 against recorded checksums"

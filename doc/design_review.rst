@@ -14,8 +14,7 @@ sign-off run), and each names the run that showed it. The fix stated is the one 
 The last column names what shows the fix. Bench runs are named by the plusarg that
 selects them (``+test=NAME``) and compare every output word and counter with the
 reference model unless the row says otherwise. Unit testbenches are named by module,
-and sign-off figures by run. Where the column says "planned:", the test or run does
-not exist yet.
+and sign-off figures by run.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +179,10 @@ not exist yet.
        a sweep cut at 100 cells, worst residue -11.44 dB), resets run (first_sweeps
        played after a core reset and after all three resets), model tests (first_sweeps
        and pulses at ``NEIGHBORS`` 2 meet the residue limit, -11.44 and -5.55 dB),
-       planned: the bench at ``NEIGHBORS`` 2, which needs the RTL elaborated at 2 and
-       cases generated for it, while the sign-off bench elaborates the package value
+       the range bench (``make range-bench``, record *Testbench over the NEIGHBORS range*),
+       all twelve runs on copies of the RTL at ``NEIGHBORS`` 2, 3, 5 and 6 with cases that
+       the model generates at each value (the pulses run, which plays first_sweeps and
+       holds each pulse's residue to 3 dB, passes at each)
    * - 13
      - With ``RANGE_CELLS`` 1,000 and a marker every 1,100 samples, the last 16 cells
        of centre ``n`` waited for cells 0 to 15 of sweep ``n + 3``. Cell 999 left 116

@@ -584,6 +584,11 @@ over its stall-free cells, against about 52 in the budget. The flush makes the l
 cells of a centre leave as fast as the others, and because a boundary costs no cycle
 the first cells see the same lag as the rest.
 
+At ``NEIGHBORS`` 2 and 3 (``LATER`` 1) a cell leaves once sweep ``n + 1`` has it, before
+sample ``r`` of sweep ``n + 2`` enters, so the limit holds with room. Measured from
+sample ``r`` of sweep ``n + 1`` the lag is 56 cycles there too (record *Testbench over
+the NEIGHBORS range*).
+
 Throughput
 ----------
 

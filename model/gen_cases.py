@@ -428,7 +428,7 @@ def case_disable_cut(seed):
                       "cuts the later neighbor of the last centre output")
 
 
-def case_restart(seed):
+def case_restart(seed, neighbors=4):
     stimulus = Stimulus(Scene(seed), seed)
     configure(stimulus, 256)
     stimulus.sweep(LEAD_IN, marker=0)
@@ -442,15 +442,17 @@ def case_restart(seed):
     stimulus.quick_write(QUICK_AFTER, model.CTRL, 1)
     stimulus.sweep(RESTART_GAP, length=256)
 
-    # The enabling marker waits for the drop, and the fourth sweep after it takes the slot of that
-    # centre while its last flags are still in the datapath.
-    stimulus.sweep(1, length=256)
-    stimulus.sweep(1, length=256)
-    stimulus.sweep(1, length=256)
+    # The enabling marker waits for the drop, and the fourth sweep after it (the third at NEIGHBORS 2)
+    # takes the slot of that centre while its last flags are still in the datapath. A marker after more
+    # than LATER + 1 one-sample sweeps would wait for the 256 cycles of the first new centre and overflow
+    # the FIFO, so there are two below NEIGHBORS 4.
+    short = min(3, model.later_count(neighbors) + 1)
+    for _ in range(short):
+        stimulus.sweep(1, length=256)
     for sweep in range(6):
         stimulus.sweep(320, length=256, pulses=[Pulse(30 + 40 * sweep, 3, 20)] if sweep in (0, 2) else ())
     return stimulus, ("a disable, and an enable whose marker waits for the history to be dropped, followed "
-                      "by three one-sample sweeps")
+                      f"by {['two', 'three'][short - 2]} one-sample sweeps")
 
 
 # Faults in one bit of a neighbor lane's squared I or Q, which the energy case must show in its words
@@ -471,11 +473,11 @@ def energy_fault(lane, part, bit=ENERGY_FAULT_BIT):
     return faulty
 
 
-def run_with_fault(words, cfg, fault, keep_detail=False):
+def run_with_fault(words, cfg, fault, neighbors=4, keep_detail=False):
     plain = model.energy
     model.energy = fault
     try:
-        return model.run(words, cfg, keep_detail=keep_detail)
+        return model.run(words, cfg, neighbors, keep_detail=keep_detail)
     finally:
         model.energy = plain
 
@@ -491,7 +493,9 @@ def reference_lane(detail, cell, offsets):
 
 # Each probe puts one centre cell's residual between the thresholds that the correct and the faulty
 # reference energy give. Blocking pulses take the nearer lanes out of the estimate, so that the
-# probed lane becomes the reference.
+# probed lane becomes the reference. The probes are placed on the lanes of ENERGY_NEIGHBORS, and
+# at another value each fault goes to the lane with the same sweep offset.
+ENERGY_NEIGHBORS = 4
 ENERGY_PROBES = [
     # lane, part, centre sweep, cell, flagged earlier sweeps, cold later sweeps
     (1, 1, 3, 16, (), ()),
@@ -519,15 +523,15 @@ def case_energy(seed):
         stimulus.sweep(300, length=256, pulses=blocking.get(sweep, ()))
 
     words = stimulus.stimulus()
-    offsets = model.lane_offsets(4)
+    offsets = model.lane_offsets(ENERGY_NEIGHBORS)
     for lane, part, centre, cell, _, _ in ENERGY_PROBES:
         fault = energy_fault(lane, part)
         index = stimulus.words[first + centre]
         angle = stimulus.rng.uniform(0, 2 * np.pi)
         for attempt in range(24):
             words = stimulus.stimulus()
-            good = model.run(words, stimulus.cfg, keep_detail=True).centre(centre).detail
-            bad = run_with_fault(words, stimulus.cfg, fault, keep_detail=True).centre(centre).detail
+            good = model.run(words, stimulus.cfg, ENERGY_NEIGHBORS, keep_detail=True).centre(centre).detail
+            bad = run_with_fault(words, stimulus.cfg, fault, ENERGY_NEIGHBORS, keep_detail=True).centre(centre).detail
             if reference_lane(good, cell, offsets) != lane:
                 raise RuntimeError(f"energy probe at sweep {centre} cell {cell} takes no reference from lane {lane}")
             high = int(good["reference"][cell]) * 8
@@ -559,7 +563,7 @@ def case_energy(seed):
         else:
             raise RuntimeError(f"energy probe at sweep {centre} cell {cell} did not settle between the thresholds")
 
-    stimulus.faults = [(lane, part) for lane, part, *_ in ENERGY_PROBES]
+    stimulus.faults = [(lane, part, centre, cell) for lane, part, centre, cell, *_ in ENERGY_PROBES]
     return stimulus, "centre cells whose residual lies within a 2,048 error in one term of the reference energy"
 
 
@@ -616,7 +620,7 @@ def case_rx_resets(seed):
                       "cannot take yet, and three samples after a marker, which loses that sweep")
 
 
-def case_thresholds(seed):
+def case_thresholds(seed, neighbors=4):
     stimulus = Stimulus(Scene(seed), seed)
     configure(stimulus, 256)
     stimulus.sweep(LEAD_IN, marker=0)
@@ -634,12 +638,13 @@ def case_thresholds(seed):
     # The residual test would flag these pulses whatever the power threshold, so it is switched off
     # (RES_THR 0xFF) while the power threshold is probed, and that write is not itself a probe.
     stimulus.probes = [setting for setting in settings if setting != (model.RES_THR, 0xFF)]
-    # Hold each setting for six sweeps, one in each slot at NEIGHBORS 4, since every slot latches its own
-    # copy at its marker.
+    # Hold each setting for a sweep in every slot, since each slot latches its own copy at its marker.
+    # Below NEIGHBORS 4 the six sweeps are kept, so some slots take a setting twice.
+    hold = max(6, neighbors + 2)
     stimulus.sweep(300, length=256, pulses=near)
     for address, value in settings:
         stimulus.sweep(300, length=256, pulses=near, writes=[(20, address, value)])
-        for _ in range(5):
+        for _ in range(hold - 1):
             stimulus.sweep(300, length=256, pulses=near)
     stimulus.sweep(300, length=256, pulses=near)
     stimulus.sweep(256)
@@ -664,6 +669,9 @@ CASES = {
     "rx_resets": (case_rx_resets, 24),
     "steps": (case_steps, 25),
 }
+
+# Cases whose stimulus depends on NEIGHBORS
+SIZED_CASES = {"restart", "thresholds"}
 
 # Cases that set the thresholds away from their reset values. Their pulses serve the register
 # settings, so the residue figure is not taken on them; instead every bit set in a write must change
@@ -775,7 +783,10 @@ def explain_pulse(result, pulse_word, stream):
 
 def build(name, neighbors, directory, write, seed_offset=0):
     function, seed = CASES[name]
-    stimulus, description = function(seed + seed_offset)
+    if name in SIZED_CASES:
+        stimulus, description = function(seed + seed_offset, neighbors)
+    else:
+        stimulus, description = function(seed + seed_offset)
     words = stimulus.stimulus()
     check_write_lead(words, stimulus.cfg, stimulus.quick)
     print(f"{name}: {len(words)} samples, {len(stimulus.cfg)} writes, {len(stimulus.pulses)} pulses",
@@ -817,10 +828,22 @@ def build(name, neighbors, directory, write, seed_offset=0):
     # every arithmetic fault listed must show in the output, and its blocking pulses serve that alone
     if stimulus.faults:
         pulses = []
-    for lane, part in stimulus.faults:
-        other = run_with_fault(words, stimulus.cfg, energy_fault(lane, part))
+    placed = model.lane_offsets(ENERGY_NEIGHBORS)
+    for lane, part, centre, cell in stimulus.faults:
+        offset = placed[lane]
+        if offset not in result.offsets:
+            print(f"{name}: NEIGHBORS {neighbors} has no lane at offset {offset:+d}, so the fault in lane {lane} "
+                  f"at NEIGHBORS {ENERGY_NEIGHBORS} is not checked", flush=True)
+            continue
+        target = result.offsets.index(offset)
+        source = reference_lane(result.centre(centre).detail, cell, result.offsets)
+        if source != target:
+            print(f"{name}: at NEIGHBORS {neighbors} sweep {centre} cell {cell} takes its reference from lane "
+                  f"{source}, not from offset {offset:+d}, so the fault there is not checked", flush=True)
+            continue
+        other = run_with_fault(words, stimulus.cfg, energy_fault(target, part), neighbors)
         changed = int(np.sum(np.asarray(other.words) != np.asarray(result.words)))
-        print(f"{name}: bit {ENERGY_FAULT_BIT} of lane {lane}'s squared {'IQ'[part]} cleared changes "
+        print(f"{name}: bit {ENERGY_FAULT_BIT} of lane {target}'s squared {'IQ'[part]} cleared changes "
               f"{changed} output words", flush=True)
         if changed == 0:
             passed = False

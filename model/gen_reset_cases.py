@@ -72,9 +72,10 @@ def staged_at(cfg, index):
             (model.MASK_RADIUS, config.mask_radius), (model.CTRL, config.enable)]
 
 
-def restart_words(words, cfg, marker):
+def restart_words(words, cfg, marker, neighbors):
     # a core reset releases every slot, so the run restarts at the first marker after the copy
-    suffix = model.run(words[marker:], [(0, address, value) for address, value in staged_at(cfg, marker)])
+    suffix = model.run(words[marker:], [(0, address, value) for address, value in staged_at(cfg, marker)],
+                       neighbors)
     return suffix.words
 
 
@@ -88,39 +89,42 @@ def rewrite(stimulus, at):
 
 
 # cases
-def case_core_alone(seed):
+def case_core_alone(seed, neighbors):
     stimulus, markers = build_stimulus(seed, [SPACING] * SWEEPS)
     words = stimulus.stimulus()
-    full = model.run(words, stimulus.cfg)
+    full = model.run(words, stimulus.cfg, neighbors)
     trigger = full.centres[2].first_word + 16
-    expect = np.concatenate((full.words[:trigger], restart_words(words, stimulus.cfg, markers[5])))
-    events = [event(trigger, CORE, markers[5])]
+
+    # centre 2 leaves while sweep 2 + LATER arrives, so the run restarts at the marker after it
+    restart = markers[3 + model.later_count(neighbors)]
+    expect = np.concatenate((full.words[:trigger], restart_words(words, stimulus.cfg, restart, neighbors)))
+    events = [event(trigger, CORE, restart)]
     return (stimulus, events, expect, [],
             "a core reset alone while centre 2 leaves, with traffic going on; the run restarts at "
-            f"the marker at sample {markers[5]}")
+            f"the marker at sample {restart}")
 
 
-def case_all_together(seed):
+def case_all_together(seed, neighbors):
     stimulus, markers = build_stimulus(seed, [SPACING] * SWEEPS)
     rewrite(stimulus, markers[5] + 20)
     words = stimulus.stimulus()
-    full = model.run(words, stimulus.cfg)
+    full = model.run(words, stimulus.cfg, neighbors)
     trigger = full.centres[2].first_word + 16
-    expect = np.concatenate((full.words[:trigger], restart_words(words, stimulus.cfg, markers[6])))
+    expect = np.concatenate((full.words[:trigger], restart_words(words, stimulus.cfg, markers[6], neighbors)))
     events = [event(trigger, ALL, markers[6])]
     return (stimulus, events, expect, [],
             "all three resets together while centre 2 leaves, with traffic going on; the registers "
             f"are written again at sample {markers[5] + 20} and the run restarts at sample {markers[6]}")
 
 
-def case_rx_alone(seed):
+def case_rx_alone(seed, neighbors):
     stimulus, markers = build_stimulus(seed, [SPACING] * SWEEPS)
     words = stimulus.stimulus()
     gap = markers[4] - 24
     cut = markers[7] + 150
     variants = []
     for cells in range(150 - CUT_SPAN, 151):
-        result = model.run(words, stimulus.cfg, clears=[gap, markers[7] + cells])
+        result = model.run(words, stimulus.cfg, neighbors, clears=[gap, markers[7] + cells])
         variants.append(result.words)
     events = [event(gap, RX_GAP, markers[4]), event(cut, RX_CUT, 150 - CUT_SPAN)]
     return (stimulus, events, variants[-1], variants,
@@ -128,7 +132,7 @@ def case_rx_alone(seed):
             f"marker, and one in sweep 7 at cell 150")
 
 
-def case_apb_alone(seed):
+def case_apb_alone(seed, neighbors):
     sizes = [SPACING] * 9 + [151] + [SPACING] * 8
     stimulus, markers = build_stimulus(seed, sizes)
     first = markers[3] + 100
@@ -148,7 +152,7 @@ def case_apb_alone(seed):
         stimulus.cfg.append((markers[12] + 20, address, value))
     stimulus.cfg.sort(key=lambda entry: entry[0])
     words = stimulus.stimulus()
-    result = model.run(words, stimulus.cfg)
+    result = model.run(words, stimulus.cfg, neighbors)
 
     # the writes that stand for the resets are the bench's events, not APB writes
     resets = {(first + 1, address, value) for address, value in RESET_VALUES}
@@ -227,6 +231,7 @@ To regenerate them, run this from the repository root:
 def main():
     parser = argparse.ArgumentParser(description="Generate the Quanah-IRC reset cases.")
     parser.add_argument("--only", action="append", choices=sorted(CASES))
+    parser.add_argument("--neighbors", type=int, default=4)
     parser.add_argument("--out", type=Path, default=CASE_DIR)
     args = parser.parse_args()
 
@@ -234,7 +239,7 @@ def main():
     (args.out / "README.txt").write_text(README)
     for name in args.only or list(CASES):
         function, seed = CASES[name]
-        stimulus, events, expect, variants, description = function(seed)
+        stimulus, events, expect, variants, description = function(seed, args.neighbors)
         cases.check_write_lead(stimulus.stimulus(), stimulus.cfg)
         write_case(args.out, name, description, stimulus, events, expect, variants)
         print(f"{name}: {len(stimulus.stimulus())} samples, {len(events)} events, {len(expect)} words"

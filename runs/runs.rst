@@ -240,6 +240,7 @@ Records:
 * *Floorplan of the narrow derivative* (N33): ``narrow_floorplan.rst``
 * *Closure of the narrow derivative* (N1 to N36, S1, S3, S4): ``narrow_closure.rst``
 * *Release 2.0* (R17): ``release_2_0.rst``
+* *Testbench over the NEIGHBORS range*: ``range_bench.rst``
 
 ``runs/signoff.csv`` holds the main figures of R13 (``quanah_irc``), of R15 (``quanah_irc_eco1``)
 and of S4 (``quanah_irc_narrow``), written by the sign-off command's ``--record``.
