@@ -8,6 +8,16 @@ to GDS with the post-route ECO, the sign-off command with ``--release``, the own
 It took 1,964 s (32.7 minutes) on this machine, and its layout is bit for bit the layout base of
 sign-off run R13 (same ``6_final.def``).
 
+.. image:: layout.png
+   :width: 800
+
+Layout base, drawn at 800 pixels from its DEF by ``flow/picture.tcl``. Release 1.1 differs from it
+in four registers and their wires, which do not show at this size.
+
+The RTL is frozen at commit ``547b08e``. From there on an RTL change needs a reason from a report,
+a review finding or a failing test, written in its commit, and after release 1.0 it is a patch in
+``eco/``.
+
 Verdicts
 ========
 
@@ -74,3 +84,11 @@ What is open
 
 Not run in R14: ``make ci`` (it ran on a clean clone of commit ``530211b``, which differs from the release in documents and generated tables only, and passed in about 12 minutes), the random-start
 runs and the unit benches.
+
+Views
+=====
+
+To rebuild the hand-off views of release 1.0, run ``make synth layout-final views`` from a checkout.
+They land in ``build/views``: GDS, LEF, Liberty at ss, tt and ff, the netlist, SPEF and the
+constraints of both modes, each read back once. *Quanah-IRC integration notes*, section Views, says
+what each view assumes.

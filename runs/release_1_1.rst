@@ -10,6 +10,34 @@ own checks on both layouts, release 1.1's own tests and its views. It took 3,876
 this machine. Both layouts are bit for bit those of the working build (the same ``6_final.def``):
 release 1.0 is the layout base of R13 and R14, release 1.1 the layout of R15.
 
+What changed
+============
+
+Release 1.1 is a functional ECO on release 1.0's routed database, made the way a signed-off block is
+changed. Release 1.0's RTL, testbench, constraints and layout scripts stay as they are, and ``make
+layout-final`` still rebuilds release 1.0 bit for bit. Each RTL or test change is a patch in ``eco/``,
+which make applies to a copy under ``build/eco1/src``, and ``flow/eco1.tcl`` makes the netlist change
+on release 1.0's final database (``make eco1-final``). It fixes four defects that release 1.0's
+records listed:
+
+* The core's staging register reset ``COH_THR`` and ``RES_THR`` to 24 and 16, where the register
+  map gives 8 and 8. Three registers are swapped to the other reset type, under their own names.
+* Scan chain 3 ended on ``u_stream.out_valid``, which also drives the ``out_valid`` port. The chain
+  now ends on ``u_stream.spare_full``, which drives no port.
+* The history bank's assertion fired before the core reset had acted in random-start runs, and so
+  did the datapath's input checks. They are masked until the reset acts, and 70 of 70 random starts
+  pass with assertions on.
+* ``STATUS`` bit 1 after an APB reset alone was unspecified. It reads 1 up to ``apb_clk`` edge 7
+  after the release and 0 from edge 8, and the testbench checks exactly that.
+
+The ECO changed the master of 3 cells, moved 1, added and removed none, and routed 19 nets again
+(23 counting the neighbours that the router moved). Sign-off run R15 of
+``signoff/quanah_irc_eco1.toml`` printed SIGNOFF PASS, with the frozen check keeping ports, pins,
+outline, clock tree and placement of release 1.0 but for the named cells, and equivalence of the
+ECO's netlist with the patched RTL's synthesis. Every slack at every mode and corner equals release
+1.0's (record *Release 1.1: functional ECO*). ``make eco1-views`` writes the views of release 1.1
+under ``build/eco1/views``, and at the block's boundary only the views changed.
+
 Verdicts
 ========
 

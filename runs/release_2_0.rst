@@ -6,6 +6,40 @@ Release 2.0 adds the narrow derivative, ``quanah_irc_narrow``, to releases 1.0 a
 stay as they were. This record covers the checks that releases 1.0 and 1.1 are unchanged, the
 release run and the CI run.
 
+The derivative
+==============
+
+``quanah_irc_narrow`` is release 1.1's design laid out anew for a chip slot at most 2,400 um wide.
+It takes release 1.1's patched RTL and synthesized netlist unchanged, so function, ports, clocks,
+modes, budgets and bench figures are release 1.1's. The twelve macros stand in four rows of three,
+mirrored about the central band, and the die is 2376.36 x 2611.20 um. Its floorplan, pins, fences,
+grid, scan stitch, clock steps and ECO margin are new files in ``flow/narrow``, with a flow variant
+and result folders of their own.
+
+.. image:: layout_narrow.png
+   :width: 800
+
+Layout narrow, run N33, drawn at 800 pixels from its DEF by ``flow/picture.tcl``.
+
+The gaps between the macros are sized from a count of the nets that cross each macro row in the
+netlist (433 through row 2) against the met2 and met4 tracks left after pin access and straps, and
+the band is derived last for 58% over the placeable area. The route to no global-route overflow
+took 36 runs: 85 um write channels, a 50 um west margin for the west macros' side pins, padding
+beside the crossbar's many-input cells, and met4 straps at twice release 1.0's pitch, whose via
+stacks had cut the capacity of the band's busiest edges. The core clock's root stands at the band's
+middle, which brings the core tree to 4.311 ns at ss, the receive mux at the ``rx_clk`` pin, and the
+``scan_clk`` inputs of the receive and APB root muxes are delayed so that every port register lies
+within the shift port window (records *Floorplan of the narrow derivative* and *Closure of the
+narrow derivative*). The flow's setup margin at ss is +0.286 ns after fill.
+
+Sign-off run S4 of ``signoff/quanah_irc_narrow.toml`` printed SIGNOFF PASS (29 checks passed;
+frozen, rebuilt, levels, faults and record not applicable, the record being written by that run).
+The seven own checks passed on its layout (scan flush through all eight chains, four-state reset
+check, clock report at three corners in both modes, lane report, utilization per region, route
+check, floorplan and scan check), the routed netlist is proved equal to the patched RTL, and ``make
+narrow-views`` wrote and read back GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and both
+modes' constraints as ``build/narrow/views/quanah_irc_narrow.*``.
+
 Releases 1.0 and 1.1 unchanged
 ==============================
 
@@ -92,6 +126,16 @@ the derivative, as in R13, R15 and S4.
 
 CI
 ==
+
+``make ci`` is the test command that CI runs. It runs the sign-off command's source checks (lock,
+design, bench, coverage, mutants), the model's tests, synthesis and the full layout flow to GDS, the
+early sign-off on the placed design, the floorplan and scan check, the routed-layout check against
+``signoff/pending``, and equivalence of the routed netlist with the RTL. For release 1.1 it adds the
+same source checks on the patched copy, the ECO through detailed routing with its route check, and
+equivalence of the ECO's netlist with the patched RTL. For release 2.0 it lays out the derivative
+beside release 1.0 and adds the early sign-off on its placed design, its floorplan and scan check,
+its route check against ``signoff/pending`` and equivalence of its routed netlist.
+
 
 ``.ci/run``, run with ``HOME`` unset on a fresh clone of commit ``c6745d1`` and an empty ``build/``,
 passed in 19.5 minutes while the release run shared the machine. It laid out release 1.0 and the
