@@ -17,7 +17,7 @@ Layout base is shown in the record *Release 1.0*.
 
 ## Targets and results
 
-Each figure names its run or check, and the records in `runs/` give the detail. Base figures
+Each figure names its run or check, recorded in `runs/`. Base figures
 come from sign-off runs R13 (release 1.0, commit `47277d5`) and R15 (release 1.1), narrow
 figures from layout run N33 (commit `5c7297f`) and sign-off run S4. Release run R17 rebuilt all
 three layouts bit for bit from commit `c6745d1`, and its record check matched `runs/signoff.csv`.
@@ -32,7 +32,7 @@ Figures that pass through the SRAM rest on its typical-only view and are estimat
 | rx_clk insertion delay at ss | at most 1.5 ns | 1.426 ns (clock report) | 1.460 ns (clock report) | met |
 | Skew of the 30 capture flops, ss and ff | at most 0.25 ns | 0.009, 0.006 ns (clock report) | 0.032, 0.018 ns (clock report) | met |
 | Data-to-clock delay per lane, ss and ff | within 0.6 ns | 0.108, 0.039 ns (lane report, `runs/rx_lanes.rst`) | 0.211, 0.065 ns (lane report, `runs/rx_lanes_narrow.rst`) | met |
-| Port budgets: rx, APB, stream, scan | as specified | pass; shift port skew 1.286 of 1.5 ns (R13, R15) | pass; 1.192 of 1.5 ns (S4) | met |
+| Port budgets | rx data valid 2.2 ns around each edge, APB 16 ns, stream 4.5 ns, scan_clk 20 MHz | sdc, constrained and clocks checks pass; shift port skew 1.286 of 1.5 ns (R13, R15) | the same checks pass; 1.192 of 1.5 ns (S4) | met |
 | Utilization | 58% | 58.3% placed, 61.1% final (floorplan check, utilization) | 57.8% placed, 61.4% final (floorplan check, utilization) | met |
 | Outline | 2:1, 7 mm2; narrow 2,400 um wide, 6,205,200 um2 | 2973.90 x 1950.24 um, 5.80 mm2, 1.52:1 (R13, R15) | 2376.36 x 2611.20 um, 6.205 mm2, 1.10:1 (S4) | met |
 | Pin edges | rx west, stream east, APB and scan north | as required (floorplan check) | as required (floorplan check) | met |
@@ -44,7 +44,7 @@ Figures that pass through the SRAM rest on its typical-only view and are estimat
 | Size | about 90,000 cells, twelve SRAMs | 81,378 placed cells, 12 macros (R13, R15) | 82,914, 12 (S4) | met |
 | DRC and LVS | clean | clean (R13, R15) | clean (S4) | met |
 | Clock-pin slew at tt | at most 150 ps | 119 ps (R13, R15) | 124.8 ps (S4) | met |
-| Scan | eight chains that flush, ends on live-reset control registers | flush (scan flush); chain 3's end broke the rule in 1.0, fixed in 1.1 (R15) | flush, ends meet the rule (scan flush, floorplan check) | met |
+| Scan | eight chains that flush, ends on live-reset control registers | flush (scan flush); chain 3's end broke the rule in 1.0, fixed in 1.1 (R15) | flush, ends meet the rule (scan flush, floorplan check) | met in 1.1 and 2.0 |
 | Reset state of the routed netlist | no control output unknown | none (four-state check) | none (four-state check) | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4%, 99.0% (R13), 99.45%, 99.06% (R15); 100%, 100% | 99.45%, 99.06%; 100%, 100% (S4) | met |
 | Equivalence of the routed netlist | proved | proved (`make equiv`, `make eco1-equiv`) | proved (`make narrow-equiv`) | met |
@@ -86,10 +86,9 @@ pass with 1.0000 samples per cycle, lag 56 and residue -7.54 dB, in the four-sta
   drives a port. Release 1.1 fixes both.
 - Sign-off's RTL check leaves 1,043 (R13) and 1,044 (R15, S4) of 54,706 compare points to 20,000
   random cycles. The project's equivalence check proves every routed netlist in full.
-- The narrow floorplan's crossing count estimates macro row 2 at 433 nets against 386 routed and
-  row 3 at 237 against 352 (record *Floorplan of the narrow derivative*), and `flow/narrow` copies
-  parts of release 1.0's scan stitch, clock step, floorplan hook and grid, since release files may
-  not change.
+- The narrow floorplan's crossing count gives macro rows 2 and 3 433 and 237 nets against 386 and
+  352 routed (record *Floorplan of the narrow derivative*), and `flow/narrow` copies parts of
+  release 1.0's scripts, which may not change.
 - At `NEIGHBORS` 2 and 3 the lag is taken from sweep n+1, since every cell leaves before sweep
   n+2 arrives, and the restart case reaches the write-back guard only at 2 and 4 (record
   *Testbench over the NEIGHBORS range*).
@@ -113,10 +112,9 @@ pass with 1.0000 samples per cycle, lag 56 and residue -7.54 dB, in the four-sta
 
 `make help` lists these and more targets.
 
-The test command is `make ci`. It runs the sign-off command's source checks on the RTL and on
-release 1.1's patched copy, the model's tests, synthesis, both layouts to GDS and the ECO through
-routing, the early sign-off, floorplan and route checks, and equivalence of every routed netlist
-(record *Release 2.0*, section CI).
+The test command is `make ci`: the sign-off command's source checks, the model's tests, synthesis,
+every layout to GDS, the early sign-off, floorplan and route checks, and equivalence of every routed
+netlist (record *Release 2.0*, section CI).
 
 The project needs the installed `signoff` command, which is its sign-off. Only SIGNOFF PASS from
 it counts as signed off. The synthesis, layout, simulation and equivalence tools and their
