@@ -30,6 +30,19 @@ def read_pending(path):
     return rows
 
 
+def unrouted_lines(text, eco_prefix):
+    """Lines of a router log that report unrouted nets, or name them without a count"""
+    found = []
+    for line in text.splitlines():
+        lower = line.lower()
+        if "unrouted" not in lower or line.startswith(f"{eco_prefix}: "):
+            continue
+        counts = [int(count.replace(",", "")) for count in re.findall(r"(\d[\d,]*)\s+unrouted", lower)]
+        if not counts or any(counts):
+            found.append(line)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", required=True, action="append",
@@ -106,8 +119,7 @@ def main():
         if "Complete detail routing" not in text and "Number of violations" not in text:
             print(f"check_route: FAIL flow_unrouted: {route_log} shows no finished detailed route")
             failures += 1
-        unrouted = [line for line in text.splitlines() if "unrouted" in line.lower() and "0 unrouted" not in line.lower()
-                    and not line.startswith(f"{args.eco_prefix}: ")]
+        unrouted = unrouted_lines(text, args.eco_prefix)
         if unrouted:
             print(f"check_route: FAIL flow_unrouted: {unrouted[0].strip()}")
             failures += 1
