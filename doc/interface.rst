@@ -35,7 +35,7 @@ Ports
      - in
      - 1
      -
-     - forwarded receive clock, 80 MHz, both edges used
+     - forwarded receive clock, up to 80 MHz, both edges used
    * - ``rx_rst_n``
      - in
      - 1
@@ -183,7 +183,10 @@ Each ``rx_clk`` cycle carries one sample, with I on the rising edge and Q on the
 following falling edge. ``rx_clk`` must run continuously while the radar operates. A
 marker (``rx_sweep`` high on both edges of one sample) starts a sweep, and that sample
 is cell 0. ``rx_sweep`` high on one edge only is a framing error. It is counted in
-``FRAMING_ERRORS``, and the sample is taken as an ordinary sample.
+``FRAMING_ERRORS``, and the sample is taken as an ordinary sample. This holds also
+while samples are dropped after a reset, but an event within 8 ``rx_clk`` cycles after
+``rx_rst_n`` rises, or within 8 ``core_clk`` cycles after ``core_rst_n`` rises, may go
+uncounted.
 
 While ``CTRL.ENABLE`` is staged as 1, each marker starts a sweep with the
 ``RANGE_CELLS`` then staged. The sweep keeps that many samples from its marker on and
@@ -237,12 +240,21 @@ With ``out_ready`` high the block takes at most 64 ``core_clk`` cycles from the
 ``rx_clk`` edge that completes sample ``r`` of sweep ``n + 2`` at the pins to the
 transfer of cell ``r`` of sweep ``n``. This holds for every cell whose sweeps ``n`` to
 ``n + 2`` saw no stall and no cut, at all sweep lengths and with gaps between sweeps.
-When a backlog has formed, one word leaves per core cycle. A stall of ``out_ready`` of
-up to one sweep period (1.25 core cycles per sample of marker spacing, 1,280 cycles
-for back-to-back sweeps of 1,024) loses no sample, and after a stall of ``S`` cycles
-the lag is back within 64 cycles no later than ``5S + 64`` cycles after ``out_ready``
-returns. *Quanah-IRC specification*, section Latency, derives these figures, gives the
-measured ones and the bounds after a cut sweep and a length decrease.
+At an ``rx_clk`` period T above 12.5 ns the lag limit is 64 x T / 12.5 ns core cycles,
+and the other figures in core cycles are given at 80 MHz.
+
+A stall of ``out_ready`` of up to one sweep period (1.25 core cycles per sample of
+marker spacing, 1,280 cycles for back-to-back sweeps of 1,024) loses no sample, and
+after a stall of ``S`` cycles the lag is back within 64 cycles no later than
+``5S + 64`` cycles after ``out_ready`` returns. When a backlog has formed, one word
+leaves per core cycle, with two exceptions. A stall that begins while the pipeline
+flushes the end of a centre holds up to 35 bubbles, which leave after that centre's
+last word when ``out_ready`` returns. The last 35 words of a centre leave at the pace
+at which the next centre's cells can be read. The recovery bound includes both.
+Between the last word of one run and the first word of the next the gap is free.
+
+*Quanah-IRC specification*, section Latency, derives these figures, gives the measured
+ones and the bounds after a cut sweep and a length decrease.
 
 
 APB port
@@ -302,7 +314,10 @@ Addresses are byte addresses. Unused bits read as 0, and writes to them are igno
      - RO
      -
      - bit 0 configuration transfer busy, bit 1 core in reset as seen from APB (also for a
-       few cycles after an APB reset, see `Resets at the ports`_)
+       few cycles after an APB reset, see `Resets at the ports`_). Bit 0 reads 1 from
+       the start of a configuration transfer or automatic copy until its handshake is
+       idle again, within 20 ``apb_clk`` cycles after a write completes and within 60
+       after a reset ends.
    * - 0x1C
      - (unused)
      - RO
@@ -350,6 +365,9 @@ core reset. They survive receive and APB resets.
 Access rules
 ------------
 
+An access completes as follows while the APB domain is out of reset. For an access
+during an APB reset, see `Resets at the ports`_.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66
@@ -379,6 +397,8 @@ clocks, so a testbench must accept any count up to these limits:
   idle.
 * While the core is in reset the transfer waits, and it completes within 40 cycles
   after ``core_rst_n`` rises.
+* A transfer that waits across an APB reset completes within 40 cycles after
+  ``apb_rst_n`` rises.
 
 Configuration values take effect at the core's next sweep start. A write applies to
 every sweep whose marker the core's write side takes after the core committed the copy,
@@ -524,7 +544,9 @@ History and sweeps
      - That marker starts sweep 0 of a new run. It is output once its later
        neighbors have arrived, and its tests use only those neighbors. If the history
        has not been cleared after the disable yet, the marker waits for it and its
-       samples queue in the 16-word FIFO.
+       samples queue in the 16-word FIFO. With ``out_ready`` high, an enabling marker
+       that comes at least ``RANGE_CELLS`` samples of the ending run after the disabling
+       marker loses nothing.
    * - Marker while all history slots are still in use (after a long stall)
      - The core's write side waits and the samples queue in the 16-word FIFO. If the
        FIFO fills, the sweep is cut as an overflow.
@@ -605,28 +627,31 @@ leaves reset two edges of its clock after its reset pin rises.
      - ``out_valid`` falls at once, and words in flight are lost, even in the middle of
        a sweep. The next word transferred is cell 0 of the first sweep after the
        reset, with bit 31 set.
-     - ``STATUS`` bit 1 reads 1. Register reads complete as usual. Counter reads and
-       configuration writes wait. After the reset the configuration is copied to the
-       core without any access (``STATUS`` bit 0 reads 1 meanwhile), and the counters
-       read 0 plus any events since.
+     - Count the first rising edge of ``apb_clk`` after the pin falls or rises as
+       edge 1. A read of ``STATUS`` that completes at edge 4 or later after the fall,
+       or at edges 1 to 5 after the rise, returns bit 1 as 1, and one that completes at
+       edge 7 or later after the rise returns 0. Register reads complete as usual.
+       Counter reads and configuration writes wait. After the reset the configuration
+       is copied to the core without any access (``STATUS`` bit 0 reads 1 meanwhile),
+       and the counters read 0 plus any events since.
    * - ``apb_rst_n``
      - No change until the next marker after the automatic copy. From that marker on
        sweeps are dropped, because ``ENABLE`` reads 0 again.
      - Output goes on until that marker, and then stops as at a disable.
-     - A configuration write or a counter read in progress waits with ``apb_pready``
-       low during the reset and after it, until the APB side sees the core and the
-       handshake idle again, and then completes normally. The write is applied to the reset values of the registers, and its
-       transfer carries them, and the read returns a new snapshot. Every other access
-       completes at once, even during the reset, and a register read returns the reset
-       values. The counters keep their counts, and a copy of the reset values goes to
-       the core (``STATUS`` bit 0 reads 1 meanwhile).
+     - ``apb_pready`` stays low for every access that starts or waits during the
+       reset until the APB domain is out of reset, two ``apb_clk`` edges after
+       ``apb_rst_n`` rises, and the access then completes as usual. For a
+       configuration write or a counter read this means waiting until the APB side
+       sees the core and the handshake idle again. The write is applied to the reset
+       values of the registers, and its transfer carries them, and the read returns a
+       new snapshot. The counters keep their counts, and a copy of the reset values
+       goes to the core (``STATUS`` bit 0 reads 1 meanwhile).
 
-       ``STATUS`` bit 1 reads 1 during the reset and for a few cycles after it, even
-       with the core out of reset, because the APB side's view of the core restarts
-       with its own reset. Count the first rising edge of ``apb_clk`` after the pin
-       rises as edge 1. A read that completes at edges 1 to 7 returns bit 1 as 1, and
-       a read that completes at edge 8 or later returns 0 while the core stays out of
-       reset.
+       ``STATUS`` bit 1 reads 1 for a few cycles after the reset, even with the core
+       out of reset, because the APB side's view of the core restarts with its own
+       reset. Count the first rising edge of ``apb_clk`` after the pin rises as
+       edge 1. A read that completes at edges 3 to 7 returns bit 1 as 1, and one that
+       completes at edge 8 or later returns 0 while the core stays out of reset.
 
 A copy that an APB reset interrupts does not reach the sweeps in a mixed state. The core
 keeps either the values from before the reset or the reset values.

@@ -506,8 +506,25 @@ Estimate and residual test
 ``RES_THR`` has 4 fraction bits, so the test compares the residual with ``RES_THR / 16``
 times the mean cell energy ``E_ref / 16`` of the reference lane.
 
+The residue of a pulse is the ratio, in dB, of the mean power of the output minus the
+clean input over the pulse's cells to the mean clean power of the 16 cells on each side
+of it in its sweep. The generated cases use Rayleigh clutter with noise 25 dB below it, a
+clutter phase step per sweep of -60 to 60 degrees with a slow swing of up to 20 degrees
+across range, and random pulses of 1 to 20 cells at 0 to 40 dB, no two within four sweeps
+and 24 cells (a few hand-placed pulses of the first_sweeps, lengths and disable_cut cases
+lie closer).
+
+The residue stays within 3 dB for a pulse that begins at cell 8 or later and has no other
+pulse closer than 8 cells within two sweeps of it (within one sweep at ``NEIGHBORS`` 2).
+Outside that scene the limit is missed. A pulse at the same cells of a neighbor makes that
+lane look clean, so the estimate carries part of it, and at ``NEIGHBORS`` 2 a weak pulse
+between a flagged and a cold lane has no estimate and passes. Pulses close to each other in
+neighboring sweeps left up to 19.5 dB at ``NEIGHBORS`` 4 and 23.5 dB at ``NEIGHBORS`` 2,
+and an isolated pulse that begins in the first 8 cells, where the window is short, up to
+7.3 dB (run residue scenes, record *Pulse residue with nearby pulses*).
+
 ``COH_THR`` and ``RES_THR`` reset to 8 each. With these values the reference model
-meets the residue limit of 3 dB on every generated case, and the workload run gives
+meets the residue limit on every generated case, and the workload run gives
 -7.54 dB. The earlier values, 24 and 16, left 8.4 dB on the fast64 case in the
 reference model. In release 1.0 the core's staging register still reset to 24 and 16.
 No port showed this, because the staged ``ENABLE`` is 0 until the full copy that
@@ -580,9 +597,9 @@ completes sample ``r`` of sweep ``n + 2`` at the pins to the core cycle in which
 ``r`` of centre ``n`` leaves with ``out_ready`` high. It must not exceed 64 core cycles
 for every cell whose sweeps ``n`` to ``n + 2`` saw no stall and no cut, at every sweep
 length, with and without gaps between sweeps. The workload run measures 56 cycles
-over its stall-free cells, against about 52 in the budget. The flush makes the last
-cells of a centre leave as fast as the others, and because a boundary costs no cycle
-the first cells see the same lag as the rest.
+over its stall-free cells, against about 52 in the budget. When no stall meets it, the
+flush lets the last cells of a centre leave as fast as the others, and because a
+boundary costs no cycle the first cells see the same lag as the rest.
 
 At ``NEIGHBORS`` 2 and 3 (``LATER`` 1) a cell leaves once sweep ``n + 1`` has it, before
 sample ``r`` of sweep ``n + 2`` enters, so the limit holds with room. Measured from
@@ -592,7 +609,8 @@ the NEIGHBORS range*).
 Throughput
 ----------
 
-Processing takes exactly one cell per core cycle whenever cells are waiting, at every
+Cells that can be read but have not been read yet form a backlog. With ``out_ready``
+high the read stage takes one of them per core cycle whenever there is one, at every
 sweep length, since a boundary costs no cycle. A centre of ``R`` cells takes ``R``
 cycles against ``1.25 R`` for its input, so a backlog drains at 1.25 cells per input
 cell. The testbench figure ``stream_samples_per_cycle`` is taken over a window that
@@ -621,8 +639,8 @@ Longest stall
 
 Recovery
    During a stall of ``S`` cycles the input keeps arriving at 0.8 cells per cycle, so
-   the backlog grows to ``0.8 S`` cells. Afterwards processing takes one cell per cycle
-   against 0.8 arriving, and the backlog drains at 0.2 cells per cycle:
+   the backlog grows to ``0.8 S`` cells. Afterwards the read stage takes one cell per
+   cycle against 0.8 arriving, and the backlog drains at 0.2 cells per cycle:
 
    .. math::
 
@@ -652,7 +670,9 @@ Length decrease
    from 1,024 to 256, 512 to 128, 768 to 64 and 1,024 to 512 after back-to-back sweeps,
    each followed by three sweeps of exactly ``0.6 L1`` samples, and no marker waits for a
    slot. No tighter rule has been derived. For a large step down, keep the marker
-   spacing long (the radar's pulse interval) and reduce only ``RANGE_CELLS``. An
+   spacing long (the radar's pulse interval) and reduce only ``RANGE_CELLS``. The lag
+   bound after a decrease is that of a cut sweep, with ``S = L1 - L2``, counted from
+   the end of each later neighbor of length ``L2`` of a centre of length ``L1``. An
    increase loses no samples.
 
 
