@@ -33,15 +33,9 @@ endef
 
 .PHONY: eco1-bench eco1-bench-random eco1-staging eco1-staging-release
 
-# Release 1.1's copy runs the bench's own list. The copy of releases 1.2 and 2.1 adds two runs that
-# release 1.0's testbench lacks, through ECO_BENCH_RUNS.
-ECO_BENCH_RUNS ?= $(BENCH_RUNS)
-BENCH_ARGS_rx_release := +test=rx_release
-BENCH_ARGS_apb_reset  := +test=apb_reset
-
 eco1-bench: eco1-sources
-	@echo "eco1-bench: $(words $(ECO_BENCH_RUNS)) runs of the patched testbench on the patched RTL in Verilator"
-	@$(MAKE) --no-print-directory bench $(ECO_SIM_VARS) BENCH_RUNS="$(ECO_BENCH_RUNS)"
+	@echo "eco1-bench: $(words $(BENCH_RUNS)) runs of the patched testbench on the patched RTL in Verilator"
+	@$(MAKE) --no-print-directory bench $(ECO_SIM_VARS)
 
 # Random starts with the RTL's assertions kept, all three resets together and in every order
 eco1-bench-random: eco1-sources
