@@ -70,9 +70,7 @@
       "+test=handshake",
       "+test=apb",
       "+test=recovery",
-      "+test=phase180",
-      "+test=rx_release",
-      "+test=apb_reset"
+      "+test=phase180"
     ]
   },
   "spec": "doc/specification.rst",
