@@ -6,17 +6,21 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/quanah_irc.toml
 ECO_CONFIG = signoff/quanah_irc_eco1.toml
+ECO2_CONFIG = signoff/quanah_irc_eco2.toml
 
 include tools/tools.mk
 -include tools/eco1.mk
 -include tools/eco1_sim.mk
 -include tools/regs_unit.mk
+-include tools/eco2.mk
 
-.PHONY: help cases model-test elab-neighbors range-bench early floorplan-check route-check congestion-map utilization-final exception-report own-checks views signoff ci
+.PHONY: help cases model-test residue-scenes script-test elab-neighbors range-bench early floorplan-check route-check congestion-map utilization-final exception-report own-checks views signoff ci
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
 	@echo "make model-test     the reference model's own tests"
+	@echo "make residue-scenes pulse residue in the reference model with isolated and nearby pulses"
+	@echo "make script-test    tests of the project's own check scripts"
 	@echo "make elab-neighbors elaboration of the RTL at NEIGHBORS 1 to 7"
 	@echo "make bench          the top-level testbench, every run"
 	@echo "make range-bench    the top-level testbench at NEIGHBORS 2, 3, 5 and 6, on copies"
@@ -39,14 +43,24 @@ help:
 	@echo "make eco1-views     hand-off views of release 1.1"
 	@echo "make unit-regs      register unit testbench on release 1.1's patched copy"
 	@echo "make unit-regs-release  the same on release 1.0's RTL (fails, a listed miss)"
-	@echo "make narrow-final   release 2.0: the narrow derivative's layout to GDS"
-	@echo "make narrow-early   early sign-off on the derivative's placed design"
-	@echo "make narrow-floorplan-check  floorplan and scan check of the derivative"
-	@echo "make narrow-route-check  route check of the derivative against signoff/pending"
-	@echo "make narrow-equiv   equivalence of the derivative's routed netlist with the patched RTL"
-	@echo "make narrow-own-checks  own checks of the derivative's layout"
-	@echo "make narrow-views   hand-off views of the derivative, named after its level"
-	@echo "make release-checksums  DEF and GDS of the rebuilt releases 1.0 and 1.1 against recorded checksums"
+	@echo "make patched-sources  releases 1.2 and 2.1: the copy of rtl/ and tb/ with eco/ and patches/ applied"
+	@echo "make patched-synth  releases 1.2 and 2.1: synthesis of that copy"
+	@echo "make patched-bench  releases 1.2 and 2.1: the patched testbench on the patched RTL, every run"
+	@echo "make patched-tests  releases 1.2 and 2.1: staging register testbench and random starts with assertions"
+	@echo "make unit-regs-patched  releases 1.2 and 2.1: register unit testbench on their copy"
+	@echo "make eco2-final     release 1.2: the ECO on release 1.1's final database, fill and GDS"
+	@echo "make eco2-own-checks  own checks of the release 1.2 layout"
+	@echo "make eco2-equiv     equivalence of release 1.2's netlist with the patched RTL"
+	@echo "make eco2-views     hand-off views of release 1.2"
+	@echo "make narrow-final   release 2.0: layout narrow to GDS"
+	@echo "make narrow-early   early sign-off on layout narrow's placed design"
+	@echo "make narrow-floorplan-check  floorplan and scan check of layout narrow"
+	@echo "make narrow-eco2-final  release 2.1: the ECO on release 2.0's final database, fill and GDS"
+	@echo "make narrow-eco2-route-check  route check of release 2.1 against signoff/pending"
+	@echo "make narrow-eco2-equiv  equivalence of release 2.1's netlist with the patched RTL"
+	@echo "make narrow-eco2-own-checks  own checks of the release 2.1 layout"
+	@echo "make narrow-eco2-views  hand-off views of release 2.1, named after its level"
+	@echo "make release-checksums  DEF and GDS of the rebuilt releases 1.0, 1.1 and 2.0 against recorded checksums"
 	@echo "make signoff        everything from a clean checkout, the sign-off command, own checks, views"
 	@echo "make ci             what CI runs on every landing"
 
@@ -57,6 +71,14 @@ cases:
 
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# Residue of every pulse in scenes of isolated and nearby pulses, in the reference model only. It
+# measures and does not judge, so it exits non-zero only when it cannot run.
+residue-scenes:
+	$(PYTHON) model/residue_scenes.py
+
+script-test:
+	$(PYTHON) -m pytest -q tests/scripts
 
 # the package's NEIGHBORS at every value, the supported ones elaborating and the others refused
 elab-neighbors:
@@ -114,72 +136,74 @@ own-checks:
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Everything from a clean checkout
+# Everything from a clean checkout: releases 1.2 and 2.1, which are handed off. They start from the
+# layouts of releases 1.1 and 2.0, which are built again and must match their recorded checksums,
+# as must release 1.0's. Releases 1.0, 1.1 and 2.0 are signed off by make signoff at commit 9eb317c.
 # SIGNOFF_FLAGS passes --record, to renew runs/signoff.csv, or --release, which allows nothing open.
 SIGNOFF_FLAGS ?=
 # An open sign-off run exits 0 but is not signed off, so only SIGNOFF PASS passes here. The own
 # checks and views run whatever the verdict, so that one run shows every miss.
+SIGNOFF_FAILED = $(OWN_DIR)/signoff.failed
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout-final
-	@mkdir -p $(OWN_DIR) $(ECO_DIR); rm -f $(OWN_DIR)/signoff.failed
-	@echo "signoff: release 1.0, $(CONFIG)"
-	@$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(OWN_DIR)/signoff.log; \
-	tail -n 1 $(OWN_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || echo "release 1.0 sign-off" >> $(OWN_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory own-checks || echo "release 1.0 own checks" >> $(OWN_DIR)/signoff.failed
-	@echo "signoff: release 1.1, $(ECO_CONFIG)"
-	@$(MAKE) --no-print-directory eco1-final || echo "release 1.1 layout" >> $(OWN_DIR)/signoff.failed
-	@$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_DIR)/signoff.log; \
-	tail -n 1 $(ECO_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || echo "release 1.1 sign-off" >> $(OWN_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory eco1-own-checks || echo "release 1.1 own checks" >> $(OWN_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory eco1-tests || echo "release 1.1 tests" >> $(OWN_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory eco1-views || echo "release 1.1 views" >> $(OWN_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory release-checksums || echo "release checksums" >> $(OWN_DIR)/signoff.failed
-	@echo "signoff: release 2.0, $(NARROW_CONFIG)"
-	@mkdir -p $(NARROW_DIR)
-	@$(MAKE) --no-print-directory narrow-final || echo "release 2.0 layout" >> $(OWN_DIR)/signoff.failed
-	@$(SIGNOFF) run $(NARROW_CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(NARROW_DIR)/signoff.log; \
-	tail -n 1 $(NARROW_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || echo "release 2.0 sign-off" >> $(OWN_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory narrow-own-checks || echo "release 2.0 own checks" >> $(OWN_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory narrow-equiv || echo "release 2.0 equivalence" >> $(OWN_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory narrow-views || echo "release 2.0 views" >> $(OWN_DIR)/signoff.failed
-	@if [ -s $(OWN_DIR)/signoff.failed ]; then echo "signoff: FAIL in $$(paste -s -d ',' $(OWN_DIR)/signoff.failed)"; exit 1; fi; \
-	echo "signoff: PASS, release 1.0, release 1.1 and release 2.0"
+	$(MAKE) eco1-final
+	$(MAKE) narrow-final
+	$(MAKE) patched-synth
+	@mkdir -p $(OWN_DIR) $(ECO2_DIR) $(NARROW2_DIR); rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory release-checksums || echo "release 1.0, 1.1 and 2.0 checksums" >> $(SIGNOFF_FAILED)
+	@echo "signoff: release 1.2, $(ECO2_CONFIG)"
+	@$(MAKE) --no-print-directory eco2-final || echo "release 1.2 layout" >> $(SIGNOFF_FAILED)
+	@$(SIGNOFF) run $(ECO2_CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO2_DIR)/signoff.log; \
+	tail -n 1 $(ECO2_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || echo "release 1.2 sign-off" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory eco2-own-checks || echo "release 1.2 own checks" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory eco2-equiv || echo "release 1.2 equivalence" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory eco2-views || echo "release 1.2 views" >> $(SIGNOFF_FAILED)
+	@echo "signoff: release 2.1, $(NARROW_CONFIG)"
+	@$(MAKE) --no-print-directory narrow-eco2-final || echo "release 2.1 layout" >> $(SIGNOFF_FAILED)
+	@$(SIGNOFF) run $(NARROW_CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(NARROW2_DIR)/signoff.log; \
+	tail -n 1 $(NARROW2_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || echo "release 2.1 sign-off" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory narrow-eco2-own-checks || echo "release 2.1 own checks" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory narrow-eco2-equiv || echo "release 2.1 equivalence" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory narrow-eco2-views || echo "release 2.1 views" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory patched-tests || echo "release 1.2 and 2.1 tests" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in $$(paste -s -d ',' $(SIGNOFF_FAILED))"; exit 1; fi; \
+	echo "signoff: PASS, release 1.2 and release 2.1"
 
-# CI: the sign-off command's source checks, the model, and the full flow to GDS with its own checks
+# CI: the sign-off command's source checks, the model and script tests, and every layout to GDS
+# with its own checks
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
-	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS)"
-	$(SIGNOFF) run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j 8 --out build/signoff/ci
-	@echo "ci: reference model"
+	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS) on the RTL and testbench of releases 1.2 and 2.1"
+	$(MAKE) patched-sources
+	$(SIGNOFF) run $(NARROW_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j 8 --out build/signoff/ci
+	@echo "ci: reference model and check scripts"
 	$(MAKE) model-test
-	@echo "ci: synthesis and layout of release 1.0 and the derivative, side by side after both floorplans"
+	$(MAKE) script-test
+	@echo "ci: synthesis, and layouts base and narrow side by side after both floorplans"
 	$(MAKE) synth
 	$(MAKE) eco1-synth
+	$(MAKE) patched-synth
 	$(MAKE) layout-floorplan
 	$(MAKE) narrow-floorplan
 	$(MAKE) -j 2 layout-final narrow-final
-	@echo "ci: early sign-off on the placed design"
-	$(MAKE) early
-	@echo "ci: floorplan and scan targets"
-	$(MAKE) floorplan-check
-	@echo "ci: routed layout"
+	@echo "ci: release 1.0, routed layout"
 	$(MAKE) route-check
-	@echo "ci: equivalence of the routed netlist with the RTL"
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_RESULTS)/6_final.v
-	@echo "ci: release 1.1, sign-off checks $(CI_SIGNOFF_CHECKS) on the patched copy"
-	$(MAKE) eco1-sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j 8 --out build/signoff/ci_eco1
-	@echo "ci: release 1.1, the ECO on the routed database"
+	@echo "ci: release 1.1, the ECO on release 1.0's routed database, and releases 1.0, 1.1 and 2.0 against their checksums"
 	$(MAKE) eco1-final
 	$(MAKE) eco1-route-check
-	@echo "ci: release 1.1, equivalence of the ECO's netlist with the patched RTL"
-	$(MAKE) eco1-equiv
-	@echo "ci: release 2.0, early sign-off, floorplan and scan targets, routed layout, equivalence"
+	$(MAKE) release-checksums
+	@echo "ci: release 1.2, the ECO on release 1.1's routed database, routed layout, equivalence"
+	$(MAKE) eco2-final
+	$(MAKE) eco2-route-check
+	$(MAKE) eco2-equiv
+	@echo "ci: release 2.0, early sign-off and floorplan and scan targets on layout narrow"
 	$(MAKE) narrow-early
 	$(MAKE) narrow-floorplan-check
-	$(MAKE) narrow-route-check
-	$(MAKE) narrow-equiv
+	@echo "ci: release 2.1, the ECO on release 2.0's routed database, routed layout, equivalence"
+	$(MAKE) narrow-eco2-final
+	$(MAKE) narrow-eco2-route-check
+	$(MAKE) narrow-eco2-equiv
 	@echo "ci: passed"
 
 # Release 1.1: a functional ECO on release 1.0's routed database
@@ -237,13 +261,47 @@ eco1-tests:
 eco1-views: eco1-sources
 	@$(MAKE) --no-print-directory views LAYOUT_VARIANT=$(ECO_VARIANT) OWN_DIR=$(ECO_OWN_DIR) VIEWS_DIR=$(ECO_DIR)/views
 
-# Release 2.0: the narrow derivative, release 1.1's design laid out anew
-# It takes release 1.1's patched copy and synthesized netlist as they are, and runs the layout
-# rules with its own flow settings (flow/narrow), variant and result folders.
+# Checks of release 1.2's layout, as for release 1.1. The route check reads the ECO's own router
+# figures, and release 1.0's stage metrics and last global route for what neither ECO redid.
+ECO2_OWN_DIR = $(ECO2_DIR)/own
+ECO2_OWN_CHECKS = scan-flush reset-x-netlist clock-report rx-lanes-final utilization-final eco2-route-check
+.PHONY: eco2-route-check eco2-own-checks eco2-views
+eco2-route-check:
+	$(PYTHON) scripts/check_route.py --logs $(ECO2_LOGS) --logs $(ECO_BASE_LOGS) --route-log $(ECO2_LOGS)/5_5_eco2.log \
+	  --congestion $(ECO_BASE_REPORTS)/congestion_final.rpt --eco-log $(ECO2_LOGS)/5_5_eco2.log --eco-prefix eco2
+
+eco2-own-checks: patched-sources
+	@$(MAKE) --no-print-directory own-checks LAYOUT_VARIANT=$(ECO2_VARIANT) OWN_DIR=$(ECO2_OWN_DIR) \
+	  SCAN_TOP=$(PATCHED_SRC)/tb/scan_flush_tb.sv RESET_X_TOP=$(PATCHED_SRC)/tb/reset_x_tb.sv OWN_CHECKS="$(ECO2_OWN_CHECKS)"
+
+eco2-views: patched-sources
+	@$(MAKE) --no-print-directory views LAYOUT_VARIANT=$(ECO2_VARIANT) OWN_DIR=$(ECO2_OWN_DIR) VIEWS_DIR=$(ECO2_DIR)/views
+
+# Releases 1.2 and 2.1: release 1.1's copy with the mends in patches/
+# Their copy applies eco/ and then patches/ under build/patched, by the rules of release 1.1's copy
+# with the folder and patch list changed. Releases 1.2 and 2.1 are ECOs on the final layouts of
+# releases 1.1 and 2.0, and their sign-off and equivalence take this copy's synthesis.
+PATCHED_DIR     = build/patched
+PATCHED_SRC     = $(PATCHED_DIR)/src
+PATCHED_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard patches/*.patch))
+PATCHED_RTL     = $(patsubst rtl/%,$(PATCHED_SRC)/rtl/%,$(SYNTH_SOURCES))
+PATCHED_NETLIST = $(PATCHED_DIR)/syn/quanah_irc.v
+PATCHED_VARS    = ECO_DIR=$(PATCHED_DIR) ECO_PATCHES="$(PATCHED_PATCHES)"
+
+.PHONY: patched-sources patched-synth patched-bench patched-bench-random patched-staging patched-tests
+.PHONY: unit-regs-patched
+patched-sources patched-synth patched-bench patched-bench-random patched-staging patched-tests:
+	@$(MAKE) --no-print-directory $(PATCHED_VARS) $(patsubst patched-%,eco1-%,$@)
+
+unit-regs-patched:
+	@$(MAKE) --no-print-directory $(PATCHED_VARS) unit-regs REGS_UNIT_DIR=build/unit_regs_patched
+
+# Layout narrow of release 2.0, for a slot at most 2,400 um wide
+# It takes release 1.1's synthesis, and runs the layout rules with its own flow settings
+# (flow/narrow), variant and result folders. Release 2.1 is an ECO on it.
 NARROW_CONFIG  = signoff/quanah_irc_narrow.toml
 NARROW_VARIANT = narrow
 NARROW_DIR     = build/narrow
-NARROW_OWN_DIR = $(NARROW_DIR)/own
 NARROW_RESULTS = $(LAYOUT_WORK)/results/sky130hd/quanah_irc/$(NARROW_VARIANT)
 NARROW_LOGS    = $(LAYOUT_WORK)/logs/sky130hd/quanah_irc/$(NARROW_VARIANT)
 NARROW_REPORTS = $(LAYOUT_WORK)/reports/sky130hd/quanah_irc/$(NARROW_VARIANT)
@@ -255,57 +313,72 @@ NARROW_MAKE    = $(MAKE) --no-print-directory $(NARROW_VARS)
 narrow-floorplan narrow-place narrow-cts narrow-route narrow-eco narrow-final narrow-picture: eco1-synth
 	@$(NARROW_MAKE) $(patsubst narrow-%,layout-%,$@)
 
-.PHONY: narrow-early narrow-floorplan-check narrow-route-check narrow-congestion-map narrow-equiv
-.PHONY: narrow-own-checks narrow-views narrow-rx-table narrow-pin-table
+.PHONY: narrow-early narrow-floorplan-check narrow-congestion-map
 narrow-early: narrow-place
 	$(SIGNOFF) run $(NARROW_CONFIG) --early $(NARROW_RESULTS)/3_place.def -j 4 --out build/signoff/narrow_early
 
-# Floorplan and scan targets on the placed derivative
+# Floorplan and scan targets on the placed layout
 narrow-floorplan-check: narrow-place
 	$(PYTHON) scripts/check_floorplan_narrow.py --def $(NARROW_RESULTS)/3_place.def --config flow/narrow/config.mk
-
-# The rows of signoff/pending that name layout base are release 1.0's and 1.1's, so the derivative's
-# route check reads the others only. The router writes no congestion report when no overflow is
-# left, and the log then has to show it.
-narrow-route-check:
-	@mkdir -p $(NARROW_DIR); grep -v -e '(layout base' signoff/pending > $(NARROW_DIR)/route_pending || true
-	$(PYTHON) scripts/grt_final.py --log $(NARROW_LOGS)/5_1_grt.log --report $(NARROW_REPORTS)/congestion_final.rpt \
-	  --out $(NARROW_DIR)/congestion_final.rpt
-	$(PYTHON) scripts/check_route.py --logs $(NARROW_LOGS) --route-log $(NARROW_LOGS)/5_2_route.log \
-	  --congestion $(NARROW_DIR)/congestion_final.rpt --eco-log $(NARROW_LOGS)/5_4_eco.log \
-	  --pending $(NARROW_DIR)/route_pending
 
 narrow-congestion-map:
 	@$(NARROW_MAKE) congestion-map
 
-narrow-equiv: narrow-final
-	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(NARROW_RESULTS)/6_final.v EQUIV_DIR=$(NARROW_DIR)/equiv \
-	  EQUIV_SOURCES="$(ECO_RTL)" EQUIV_STAGES=$(ECO_SYN_DIR)/stages
+# Release 2.1: the ECO of release 1.2 on layout narrow of release 2.0
+NARROW2_VARIANT = narrow_eco2
+NARROW2_DIR     = build/narrow_eco2
+NARROW2_OWN_DIR = $(NARROW2_DIR)/own
+NARROW2_RESULTS = $(LAYOUT_WORK)/results/sky130hd/quanah_irc/$(NARROW2_VARIANT)
+NARROW2_LOGS    = $(LAYOUT_WORK)/logs/sky130hd/quanah_irc/$(NARROW2_VARIANT)
+NARROW2_ECO     = ECO2_VARIANT=$(NARROW2_VARIANT) ECO2_DIR=$(NARROW2_DIR) ECO2_START=$(NARROW_RESULTS) \
+  LAYOUT_FLOW=$(CURDIR)/flow/narrow
+NARROW2_MAKE    = $(MAKE) --no-print-directory LAYOUT_VARIANT=$(NARROW2_VARIANT) LAYOUT_FLOW=$(CURDIR)/flow/narrow
 
-# Own checks of the derivative's final layout, with the patched testbench
-NARROW_OWN_CHECKS = scan-flush reset-x-netlist clock-report rx-lanes-final utilization-final \
-  narrow-route-check narrow-floorplan-check
-narrow-own-checks: eco1-sources
-	@$(NARROW_MAKE) own-checks OWN_DIR=$(NARROW_OWN_DIR) \
-	  SCAN_TOP=$(ECO_SRC)/tb/scan_flush_tb.sv RESET_X_TOP=$(ECO_SRC)/tb/reset_x_tb.sv OWN_CHECKS="$(NARROW_OWN_CHECKS)"
+.PHONY: narrow-eco2-final narrow-eco2-equiv narrow-eco2-route-check
+.PHONY: narrow-eco2-own-checks narrow-eco2-views narrow-rx-table narrow-pin-table
+narrow-eco2-final: narrow-final patched-synth
+	@$(MAKE) --no-print-directory $(NARROW2_ECO) eco2-final
+
+narrow-eco2-equiv: narrow-eco2-final
+	@$(MAKE) --no-print-directory $(NARROW2_ECO) eco2-equiv
+
+# The rows of signoff/pending that name layout base are that layout's, so layout narrow's route
+# check reads the others only. The ECO's own router figures are read, and release 2.0's stage
+# metrics and last global route for what the ECO did not redo. The router writes no congestion
+# report when no overflow is left, and the log then has to show it.
+narrow-eco2-route-check:
+	@mkdir -p $(NARROW2_DIR); grep -v -e '(layout base' signoff/pending > $(NARROW2_DIR)/route_pending || true
+	$(PYTHON) scripts/grt_final.py --log $(NARROW_LOGS)/5_1_grt.log --report $(NARROW_REPORTS)/congestion_final.rpt \
+	  --out $(NARROW2_DIR)/congestion_final.rpt
+	$(PYTHON) scripts/check_route.py --logs $(NARROW2_LOGS) --logs $(NARROW_LOGS) --route-log $(NARROW2_LOGS)/5_5_eco2.log \
+	  --congestion $(NARROW2_DIR)/congestion_final.rpt --eco-log $(NARROW2_LOGS)/5_5_eco2.log --eco-prefix eco2 \
+	  --pending $(NARROW2_DIR)/route_pending
+
+# Own checks of the final layout, with the patched testbench. The floorplan and scan targets are
+# judged on release 2.0's placed layout, whose placement and chains the ECO keeps.
+NARROW2_OWN_CHECKS = scan-flush reset-x-netlist clock-report rx-lanes-final utilization-final \
+  narrow-eco2-route-check narrow-floorplan-check
+narrow-eco2-own-checks: patched-sources
+	@$(NARROW2_MAKE) own-checks OWN_DIR=$(NARROW2_OWN_DIR) \
+	  SCAN_TOP=$(PATCHED_SRC)/tb/scan_flush_tb.sv RESET_X_TOP=$(PATCHED_SRC)/tb/reset_x_tb.sv OWN_CHECKS="$(NARROW2_OWN_CHECKS)"
 
 # Hand-off views, named after the level. The views rules name their files after the module, so
 # they are written and read back under that name, then copied.
-NARROW_VIEWS = $(NARROW_DIR)/views
-narrow-views: eco1-sources
-	@$(NARROW_MAKE) views OWN_DIR=$(NARROW_OWN_DIR) VIEWS_DIR=$(NARROW_DIR)/views_module
-	@rm -rf $(NARROW_VIEWS); mkdir -p $(NARROW_VIEWS); \
-	for view in $(NARROW_DIR)/views_module/quanah_irc*; do \
-	  name=$$(basename $$view); cp $$view $(NARROW_VIEWS)/quanah_irc_narrow$${name#quanah_irc}; \
-	done; ls $(NARROW_VIEWS); echo "narrow views: $$(ls $(NARROW_VIEWS) | wc -l) files in $(NARROW_VIEWS)"
+NARROW2_VIEWS = $(NARROW2_DIR)/views
+narrow-eco2-views: patched-sources
+	@$(NARROW2_MAKE) views OWN_DIR=$(NARROW2_OWN_DIR) VIEWS_DIR=$(NARROW2_DIR)/views_module
+	@rm -rf $(NARROW2_VIEWS); mkdir -p $(NARROW2_VIEWS); \
+	for view in $(NARROW2_DIR)/views_module/quanah_irc*; do \
+	  name=$$(basename $$view); cp $$view $(NARROW2_VIEWS)/quanah_irc_narrow$${name#quanah_irc}; \
+	done; ls $(NARROW2_VIEWS); echo "narrow views: $$(ls $(NARROW2_VIEWS) | wc -l) files in $(NARROW2_VIEWS)"
 
 narrow-rx-table:
-	@$(NARROW_MAKE) rx-lanes-table OWN_DIR=$(NARROW_OWN_DIR) RX_RUN="$(RX_RUN)" RX_TABLE=$(RX_TABLE)
+	@$(NARROW2_MAKE) rx-lanes-table OWN_DIR=$(NARROW2_OWN_DIR) RX_RUN="$(RX_RUN)" RX_TABLE=$(RX_TABLE)
 
 narrow-pin-table:
-	@$(NARROW_MAKE) pin-table OWN_DIR=$(NARROW_OWN_DIR) RX_RUN="$(RX_RUN)" PIN_TABLE=$(PIN_TABLE)
+	@$(NARROW2_MAKE) pin-table OWN_DIR=$(NARROW2_OWN_DIR) RX_RUN="$(RX_RUN)" PIN_TABLE=$(PIN_TABLE)
 
-# Checksums of the rebuilt releases 1.0 and 1.1 against the recorded ones
+# Checksums of the rebuilt releases 1.0, 1.1 and 2.0 against the recorded ones
 .PHONY: release-checksums
 release-checksums:
 	$(PYTHON) scripts/layout_checksum.py --record runs/release_checksums.txt

@@ -19,7 +19,7 @@ set limits {
     scan_clk {group flops}
   }
 }
-set capture_pattern {^u_rx\.(rise|fall)_}
+set capture_pattern {^u_rx\.(rise|fall)_(data|sweep)}
 set capture_count 30
 
 # Load one corner

@@ -1,14 +1,52 @@
-# Quanah-IRC narrow derivative sign-off, release 1.1's design in a new layout
+# Quanah-IRC sign-off, layout narrow: release 2.1, the ECO on release 2.0
 
 include = "signoff/quanah_irc_narrow.limits.toml"
 name = "quanah_irc_narrow"
-# the patched copy of the RTL and testbench that make eco1-sources writes
-design = "eco/design.json"
+# release 2.1's copy of the RTL and testbench, which make patched-sources writes
+design = "patches/design.json"
 
 [files]
-synth = "build/eco1/syn/quanah_irc.v"
-def = "build/flow/results/sky130hd/quanah_irc/narrow/6_final.def"
-gds = "build/flow/results/sky130hd/quanah_irc/narrow/6_final.gds"
+synth = "build/patched/syn/quanah_irc.v"
+def = "build/flow/results/sky130hd/quanah_irc/narrow_eco2/6_final.def"
+gds = "build/flow/results/sky130hd/quanah_irc/narrow_eco2/6_final.gds"
+
+# What the ECO keeps of release 2.0's final layout
+[frozen]
+start = "build/flow/results/sky130hd/quanah_irc/narrow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers", "logic", "netlist"]
+# The six new cells, the two receive registers and the two port drivers whose inputs the new gates
+# take over, and the four outputs and register inputs whose logic changes. The fill of six rows
+# around the new cells is placed again.
+except = [
+  "u_rx.rise_live$_DFF_PN0_", "eco2_rise_live_tie", "eco2_marker_live", "eco2_framing_live",
+  "eco2_apb_pready_live", "eco2_apb_pslverr_live", "u_rx.sample_marker$_DFF_PN0_",
+  "u_rx.framing_error$_DFF_PN0_", "rebuffer16409", "rebuffer6513", "u_rx.sample_marker",
+  "u_rx.framing_error", "apb_pready", "apb_pslverr", "FILLER_479_*", "FILLER_481_*",
+  "FILLER_482_*", "FILLER_542_*", "FILLER_770_*", "FILLER_938_*",
+]
+reason = "Release 2.1 adds the receive flag, its tie cell and four gates on two receive register inputs and two APB outputs, and nothing else."
+
+# The ECO's own targets
+[[goal]]
+figure = "cells_added"
+max = 6
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# 13 nets lose or gain a pin, and the router moves the wires of five neighbours
+[[goal]]
+figure = "nets_rerouted"
+max = 18
 
 # Outline that the derivative's floorplan derives: 58% utilization over the placeable area in
 # four rows of three macros gives 2376.36 x 2611.20 um
