@@ -35,6 +35,24 @@ quanah_irc_eco1,setup_slack_ns,0.051223
 quanah_irc_eco1,synth_cells,63143
 quanah_irc_eco1,timed_endpoints,101315
 quanah_irc_eco1,wire_length_um,4.15433e+06
+quanah_irc_eco2,bench_cycles,16249
+quanah_irc_eco2,bench_lag_cycles,56
+quanah_irc_eco2,bench_recovery_cycles,2366
+quanah_irc_eco2,bench_residue_db,-7.54
+quanah_irc_eco2,bench_stream_samples_per_cycle,1
+quanah_irc_eco2,cell_area_um2,929806
+quanah_irc_eco2,core_area_um2,5.61801e+06
+quanah_irc_eco2,die_area_um2,5.79982e+06
+quanah_irc_eco2,excepted_endpoints,38676
+quanah_irc_eco2,exceptions,18
+quanah_irc_eco2,hold_slack_ns,0.086801
+quanah_irc_eco2,max_delays_ns,10
+quanah_irc_eco2,period_ns,10
+quanah_irc_eco2,power_mw,264.222
+quanah_irc_eco2,setup_slack_ns,0.051223
+quanah_irc_eco2,synth_cells,63349
+quanah_irc_eco2,timed_endpoints,101317
+quanah_irc_eco2,wire_length_um,4.15535e+06
 quanah_irc_narrow,bench_cycles,16249
 quanah_irc_narrow,bench_lag_cycles,56
 quanah_irc_narrow,bench_recovery_cycles,2366
