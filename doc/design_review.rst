@@ -8,7 +8,9 @@ and pin counts against the floorplan, and the timing budgets across clocks and c
 Each row below was shown with a failing case. Rows 1 to 12 came from the first pass,
 and rows 13 to 16 were found later by reading the plan again. Rows 17 to 28 were found
 while the design was built and run (synthesis, testbench bring-up and the first
-sign-off run), and each names the run that showed it. The fix stated is the one that
+sign-off run), and each names the run that showed it. Rows 32 to 35 were found after
+release 2.0 and are mended in releases 1.2 and 2.1, except row 35, which stands as a listed
+miss. The fix stated is the one that
 *Quanah-IRC specification* now describes.
 
 The last column names what shows the fix. Bench runs are named by the plusarg that
@@ -191,7 +193,8 @@ and sign-off figures by run.
      - high
      - When a centre's last cell has been read and the next centre is not ready, the
        sequencer issues up to ``D`` = 35 bubble steps (the datapath's 32 steps and the
-       three registers in front of it), so the tail and its write-back leave at once.
+       three registers in front of it), so the tail and its write-back leave at once when no
+       stall meets the flush (*Quanah-IRC interface*, Throughput and lag).
      - gaps run (``RANGE_CELLS`` 1,000, a marker every 1,100 samples, lag at most 64
        on each of the 4,000 cells), lengths run (unequal lengths), ``history_tb``
    * - 14
@@ -407,3 +410,45 @@ they are findings 13 to 15.
        the band is derived last for 58% overall.
      - utilization per region after the first placement in *Floorplan of the narrow
        derivative*; ``make narrow-floorplan-check`` in CI (58% within 2 points)
+   * - 32
+     - A marker that met the release of a receive reset counted a framing error. The
+       reset releases just after a rising edge, so the falling-edge lanes captured live data
+       half a cycle before the rising-edge lanes, and the first assembly paired a reset
+       ``rise_sweep`` with a live ``fall_sweep``. With 48 releases at eight phases, 8 counted.
+     - medium
+     - ``irc_rx`` keeps a flag that the rising-edge lanes set at their first capture after
+       the release, and the first assembly is neither a marker nor a framing error.
+     - resets run, its last part (48 receive resets at eight phases, a marker on each of
+       the six rising edges after the release, ``FRAMING_ERRORS`` unchanged; fails on release
+       1.1's RTL)
+   * - 33
+     - The APB port completed register reads, read-only writes and accesses outside the map
+       while the APB domain was in reset and at the first two ``apb_clk`` edges after
+       ``apb_rst_n`` rose, against the rule that no port accepts a transfer while the logic
+       behind it is in reset.
+     - medium
+     - ``apb_pready`` and ``apb_pslverr`` stay low while the APB domain is in reset, and the
+       access then completes as usual (*Quanah-IRC interface*, Resets at the ports).
+     - apb run, its last part (138 transfers held across APB resets at four setup edges and
+       three release phases, none completing in the reset, every result checked, the waiting
+       ones within 40 cycles; fails on release 1.1's RTL)
+   * - 34
+     - The project's route check took a router log line as a failure only if it held
+       "unrouted" and not "0 unrouted", so a log that reported 10, 20 or 120 unrouted nets
+       passed.
+     - medium
+     - The check reads each count as a number, and a line that names unrouted nets without
+       a count fails too.
+     - ``make script-test`` (logs with 0, 3, 10, 20, 120 and 1,024 unrouted nets; the counts
+       ending in 0 pass the old check), run in CI
+   * - 35
+     - Two pulses at nearby cells of neighboring sweeps spoil each other's replacement: a
+       40 dB pulse with another 40 dB pulse at the same cells of the next sweep left 16.5 dB,
+       and the worst of 244,108 such pulses 19.5 dB at ``NEIGHBORS`` 4. An isolated pulse in
+       the first 8 cells of a sweep left up to 7.3 dB.
+     - high
+     - None in the design. The specification states the scene in which the residue stays
+       within 3 dB and the figures outside it, and the README lists the target as missed
+       outside that scene.
+     - residue scenes run (record *Pulse residue with nearby pulses*); one nearby case played
+       through the RTL in the four-state simulator matched the model word for word

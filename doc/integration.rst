@@ -105,6 +105,29 @@ equivalence check. Sign-off's own comparison with the RTL proves every output, c
 and leaves 1,044 of its 54,706 compare points, the energy lanes' squares, to 20,000 random cycles
 without a difference, as it does for releases 1.0 (1,043) and 1.1 (1,044).
 
+Releases 1.2 and 2.1
+====================
+
+Releases 1.2 and 2.1 mend two defects at the ports, in both layouts. Release 1.2 is an ECO on
+release 1.1's final layout (level ``quanah_irc_eco2``, ``make eco2-final``), and release 2.1 the
+same ECO on release 2.0's (level ``quanah_irc_narrow``, ``make narrow-eco2-final``). Each adds six
+cells and routes 13 nets again, and keeps the outline, pins, pin order, clock trees and every other
+cell in its place, so everything else in these notes holds for them as for releases 1.1 and 2.0.
+Take the views of the new releases (``make eco2-views`` and ``make narrow-eco2-views``, under
+``build/eco2/views`` and ``build/narrow_eco2/views``). The scan chains are unchanged, and the new
+receive register is not on a chain. The pins are those of releases 1.1 and 2.0, and the receive
+lanes are listed in *Quanah-IRC receive lanes, layout base of release 1.2, run R19* and
+*Quanah-IRC receive lanes, layout narrow of release 2.1, run N38*.
+
+What you see at the ports:
+
+* ``apb_pready`` and ``apb_pslverr`` stay low while the APB domain is in reset, that is while
+  ``apb_rst_n`` is low and until two ``apb_clk`` edges after it rises. An access that starts or
+  waits in that time completes once the domain is out of reset. Releases 1.0 to 2.0 completed
+  register reads, read-only writes and accesses outside the map at once, even in the reset.
+* A marker that meets the release of a receive reset is dropped without counting a framing
+  error. Releases 1.0 to 2.0 counted one in about a sixth of such releases.
+
 
 Clocks
 ======
@@ -127,7 +150,7 @@ only need to declare the clocks asynchronous at chip level.
      - Enters at the north edge and reaches about 17,300 registers and the 24 macro
        clock pins.
    * - ``rx_clk``
-     - 12.5 ns
+     - 12.5 ns or longer
      - the digitizer, forwarded with the data
      - Enters at the west edge among the lanes. Both edges capture data. It must run
        continuously while the radar operates.
