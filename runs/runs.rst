@@ -220,6 +220,53 @@ is named. Overflow is the global router's, in tracks. Area is the standard-cell 
      - 0 (2.0), 8 (1.0, 1.1)
      - 0
      - 0.945 (2.0)
+   * - R18
+     - layout base laid out anew from the synthesis of release 1.2's RTL, not kept
+     - GDS after a change to the clock tree hook's lane delays
+     - -0.18 (flow, recovery)
+     - -0.21 (flow)
+     - +0.11 (flow)
+     - 323
+     - 0
+     - n/a
+   * - N37
+     - layout narrow laid out anew from the same synthesis, not kept
+     - GDS, clock report (core tree 5.186 ns at ss against 4.5)
+     - +0.276 (flow)
+     - 0
+     - +0.121 (flow)
+     - 7
+     - 0
+     - n/a
+   * - R19
+     - release 1.2: ECO of six cells on release 1.1's final database (``flow/eco2.tcl``); sign-off
+       run R19 with ``--record``
+     - sign-off, SIGNOFF PASS, own checks passed
+     - +0.051
+     - 0
+     - +0.087
+     - 8 (release 1.0's)
+     - 0
+     - 0.930
+   * - N38
+     - release 2.1: the same ECO on release 2.0's final database
+     - GDS, own checks passed
+     - +0.290 (flow)
+     - 0
+     - +0.131 (flow)
+     - 0 (release 2.0's)
+     - 0
+     - n/a
+   * - R20
+     - release run: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+       e1e0cee, releases 1.2 and 2.1
+     - sign-off, SIGNOFF PASS with ``--release`` for both, own checks, equivalence, checksums, tests and views passed
+     - +0.051 (1.2), +0.335 (2.1)
+     - 0
+     - +0.087 (1.2), +0.101 (2.1)
+     - 8 (1.2), 0 (2.1)
+     - 0
+     - 0.930 (1.2), 0.945 (2.1)
 
 Records:
 
@@ -241,6 +288,9 @@ Records:
 * *Closure of the narrow derivative* (N1 to N36, S1, S3, S4): ``narrow_closure.rst``
 * *Release 2.0* (R17): ``release_2_0.rst``
 * *Testbench over the NEIGHBORS range*: ``range_bench.rst``
+* *Pulse residue with nearby pulses* (run residue scenes): ``residue_scenes.rst``
+* *Releases 1.2 and 2.1* (R18, N37, R19, N38, R20): ``release_1_2_2_1.rst``
 
-``runs/signoff.csv`` holds the main figures of R13 (``quanah_irc``), of R15 (``quanah_irc_eco1``)
-and of S4 (``quanah_irc_narrow``), written by the sign-off command's ``--record``.
+``runs/signoff.csv`` holds the main figures of R13 (``quanah_irc``), of R15 (``quanah_irc_eco1``),
+of R19 (``quanah_irc_eco2``) and of S4 (``quanah_irc_narrow``), written by the sign-off command's
+``--record``.
