@@ -1269,7 +1269,8 @@ Test
 ====
 
 Scan flops replace every register after the floorplan, except the six flops of the
-three reset synchronizers. They are stitched by location into eight chains of about
+three reset synchronizers and, in releases 1.2 and 2.1, the receive unit's first-capture
+flag. They are stitched by location into eight chains of about
 2,250 flops each, so one load takes about 114 us at 20 MHz. Every chain begins and
 ends on a register of the core tree. In shift mode the receive and APB trees are 2 ns
 or more shallower than the core tree, and a chain ending there would put its
