@@ -448,7 +448,7 @@ they are findings 13 to 15.
        the first 8 cells of a sweep left up to 7.3 dB.
      - high
      - None in the design. The specification states the scene in which the residue stays
-       within 3 dB and the figures outside it, and the README lists the target as missed
-       outside that scene.
+       within 3 dB and gives no bound outside it, where the run's figures are only the worst
+       of its samples. The README lists the target as missed outside that scene.
      - residue scenes run (record *Pulse residue with nearby pulses*); one nearby case played
        through the RTL in the four-state simulator matched the model word for word

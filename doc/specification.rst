@@ -516,12 +516,13 @@ lie closer).
 
 The residue stays within 3 dB for a pulse that begins at cell 8 or later and has no other
 pulse closer than 8 cells within two sweeps of it (within one sweep at ``NEIGHBORS`` 2).
-Outside that scene the limit is missed. A pulse at the same cells of a neighbor makes that
-lane look clean, so the estimate carries part of it, and at ``NEIGHBORS`` 2 a weak pulse
-between a flagged and a cold lane has no estimate and passes. Pulses close to each other in
-neighboring sweeps left up to 19.5 dB at ``NEIGHBORS`` 4 and 23.5 dB at ``NEIGHBORS`` 2,
-and an isolated pulse that begins in the first 8 cells, where the window is short, up to
-7.3 dB (run residue scenes, record *Pulse residue with nearby pulses*).
+Outside that scene the limit is missed and no bound is given. A pulse at the same cells of a
+neighbor makes that lane look clean, so the estimate carries part of it, and nothing in the
+design limits how much. At ``NEIGHBORS`` 2 a weak pulse between a flagged and a cold lane has
+no estimate and passes. Run residue scenes saw up to 19.5 dB at ``NEIGHBORS`` 4 and 23.5 dB at
+``NEIGHBORS`` 2 for pulses close to each other in neighboring sweeps, and up to 7.3 dB for an
+isolated pulse that begins in the first 8 cells, where the window is short (record *Pulse
+residue with nearby pulses*). These are the worst of its samples, not limits of the design.
 
 ``COH_THR`` and ``RES_THR`` reset to 8 each. With these values the reference model
 meets the residue limit on every generated case, and the workload run gives

@@ -39,7 +39,7 @@ layout (N38). Figures that pass through the SRAM rest on its typical-only view a
 | Static IR drop, 8 mW per macro | at most 3% per rail | 0.061%, estimate (R19) | 0.105%, estimate (R20) | met |
 | Throughput | 1.0 sample per cycle | 1.0000 (workload run, R19) | 1.0000 (R20) | met |
 | Lag, sweep n+2 in to sweep n out | at most 64 cycles | 56 (workload run, R19) | 56 (R20) | met |
-| Residue of injected pulses | at most 3 dB | -7.54 dB on the workload run (R19), within 3 dB for pulses from cell 8 on with no other pulse within two sweeps and 8 cells; outside that, up to 19.52 dB (run residue scenes) | the same (R20, run residue scenes) | missed for nearby pulses |
+| Residue of injected pulses | at most 3 dB | -7.54 dB on the workload run (R19), within 3 dB for pulses from cell 8 on with no other pulse within two sweeps and 8 cells; outside that, missed with no bound given (run residue scenes saw up to 19.52 dB) | the same (R20, run residue scenes) | missed for nearby pulses |
 | Size | about 90,000 cells, twelve SRAMs | 81,384 placed cells, 12 macros (R19) | 82,920 placed cells, 12 (R20) | met |
 | DRC and LVS | clean | clean (R19) | clean (R20) | met |
 | Clock-pin slew at tt | at most 150 ps | 119 ps (R19) | 124.8 ps (R20) | met |
@@ -77,12 +77,15 @@ signoff` at commit `9eb317c`, where their ECO and checks still run.
 Both handed-off levels print SIGNOFF PASS from a clean checkout, every receive lane meets its
 budget and every own check passes. Still open:
 
-- The residue target is missed for pulses near each other: with another pulse within two sweeps
-  and closer than 8 cells (one sweep at `NEIGHBORS` 2), a pulse can leave up to 19.52 dB at
-  `NEIGHBORS` 4 and 23.49 dB at 2, and an isolated pulse that begins in the first 8 cells of a
-  sweep up to 7.25 dB (run residue scenes, record *Pulse residue with nearby pulses*). Every
-  generated case and every isolated pulse from cell 8 on stays within 3 dB. The specification
-  states the scene in section Estimate and residual test.
+- The residue target is missed outside one scene: it holds for a pulse that begins at cell 8 or
+  later with no other pulse within two sweeps and closer than 8 cells (one sweep at
+  `NEIGHBORS` 2), and for every generated case. Outside that scene the limit is missed and no
+  bound is given, since nothing in the design limits how much of a neighbor's pulse the
+  estimate carries. Run residue scenes saw up to 19.52 dB at `NEIGHBORS` 4 and 23.49 dB at 2 for
+  pulses near each other, and up to 7.25 dB for an isolated pulse that begins in the first 8
+  cells of a sweep (record *Pulse residue with nearby pulses*). These are the worst of its
+  samples, not limits. The specification states the scene in section Estimate and residual
+  test.
 - Layout base ends global routing 8 tracks over capacity on 8 gcell edges, which detailed routing
   clears with no violation (own row `flow_grt_overflow` in `signoff/pending`, record *Global-route
   overflow after R9*).
